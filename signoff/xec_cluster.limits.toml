@@ -72,3 +72,9 @@ figure = "bench_ops_per_cycle"
 figure = "ops_per_lane_slot"
 value = "bench_ops_per_cycle / (8 * bench_lanes)"
 min = 1.0
+
+# outline at RTL freeze: four 103.2 um tile columns with the 69.7 um of west end, column gaps and east
+# margin, by two 68.8 um tile rows with the 15.7 um of spine and outer strips (482.5 x 153.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 74000.0

@@ -35,3 +35,10 @@ name = "clk_scan_ph"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the specification's 52% tile utilization on the routed tile's 3,485 um2 of
+# cells and taps gives a 6,702 um2 core, and the 1.6 um core margin a 7,090 um2 die (103.2 x 68.8 um
+# at 3:2); the outline is a ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 7100.0
