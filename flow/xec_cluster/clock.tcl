@@ -13,6 +13,18 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
+# placement regions
+# The regions steer global placement alone. Once a new cell joins a group, the legalizer packs the whole
+# group again: after the first tree the memory unit's cells moved up to 35 um from the channel's middle to
+# its ends, which then held every cell that the router failed on. From here on cells move only locally.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # clock wires
 # The platform estimates clock wires at 51 ohm/um. The trunks lie on M5 and M6, and M5 has 19 ohm/um, so the
 # buffers are spaced for M5.
@@ -174,7 +186,7 @@ dict for {branch setting} $branches {
       set source_net [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  set net [add_buffer $clock_root_buffer clock_${branch}_root $root_point $source_net]
+  set net [add_buffer $register_root_buffer clock_${branch}_root $root_point $source_net]
   move_pins $registers $net
   set branch_registers($branch) $registers
   lappend branch_nets [$net getName]
@@ -182,7 +194,6 @@ dict for {branch setting} $branches {
 }
 
 # legal places for the trunks
-join_regions $sram
 detailed_placement
 
 # register trees
@@ -200,9 +211,8 @@ foreach inst [$block getInsts] {
     lappend branch_nets [$gated_net getName]
   }
 }
-clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets $branch_nets -buf_list $register_tree_buffers -root_buf $register_root_buffer \
   -sink_clustering_enable -repair_clock_nets
-join_regions $sram
 detailed_placement
 estimate_parasitics -placement
 
@@ -218,8 +228,11 @@ foreach inst [$block getInsts] {
     lappend tile_pins(ring) [$inst findITerm clk_ring]
   }
 }
+# The tile's view gives its earliest and latest register as the min and max clock tree paths, and the
+# branches aim at their midpoint.
 foreach kind {core ring} {
-  set tile_insertion($kind) [view_insertion $tile_views/${tile}_SS.lib clk_$kind max]
+  set tile_insertion($kind) [expr {([view_insertion $tile_views/${tile}_SS.lib clk_$kind min] + \
+    [view_insertion $tile_views/${tile}_SS.lib clk_$kind max]) / 2}]
 }
 
 dict for {branch setting} $branches {
@@ -229,7 +242,17 @@ dict for {branch setting} $branches {
   delay_to_target $net $branch_registers($branch) $target $delay_buffer $branch_root($branch) \
     clock_${branch}_registers_delay
 }
-join_regions $sram
+
+# sram clock pins to the tiles' registers
+# Each sram's gate drives its clock pin alone, and a delay between them brings the pin to the same target.
+set core_target [expr {[mean_pin_arrival $tile_pins(core)] + $tile_insertion(core)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  set point [lmap value [inst_centre [[net_driver $net] getInst]] {expr {double($value) / $dbu}}]
+  delay_to_target $net [list $clock_pin] $core_target $delay_buffer $point [$inst getName]_clock_delay
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -241,6 +264,11 @@ foreach kind {core ring} {
 }
 dict for {branch setting} $branches {
   puts $file [format "%-10s registers %6.1f ps" $branch [mean_pin_arrival $branch_registers($branch)]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    puts $file [format "%-24s clock pin %6.1f ps" [$inst getName] [mean_pin_arrival [list [$inst findITerm clk]]]]
+  }
 }
 close $file
 report_clock_skew -digits 1 >> $build/cts_clocks.txt

@@ -40,9 +40,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$upper_pitch / 2 - 0.544}] \
   -pitch $upper_pitch -offset [expr {$upper_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -60,14 +60,13 @@ define_pdn_grid -name tile -macro -cells $tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # srams
-# The M5 straps cross the srams' M4 rails. The four srams draw their current through few bumps at the
-# west end, so the M8 and M9 mesh over them has twice the density of the rest, joined to the M7 straps
-# below it.
+# The M5 straps cross the srams' M4 rails. The srams' grid repeats the core's M8 and M9 straps over them,
+# joined to the M7 straps below.
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 4 - 1.6}] \
-  -pitch [expr {$mesh_pitch / 2}] -offset [expr {$mesh_pitch / 8}]
-add_pdn_stripe -grid sram -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 4 - 1.6}] \
-  -pitch [expr {$mesh_pitch / 2}] -offset [expr {$mesh_pitch / 8}]
+add_pdn_stripe -grid sram -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid sram -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M7 M8}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

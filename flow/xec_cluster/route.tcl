@@ -5,11 +5,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
 # ASAP7 has no antenna rules, so no diodes are inserted. M8 and M9 carry the supplies alone. The router
-# runs on 8 threads, as it is most of the cluster's run. It stops after a fixed number of passes, because
-# the north end of the memory channel kept about 1,300 markers after ten passes and fell by a tenth a pass;
-# what is left is reported and listed until that congestion is mended.
+# runs on 8 threads, as it is most of the cluster's run, and stops after 20 passes, so that a route that
+# does not converge ends with its markers reported.
 set_thread_count 8
-set route_passes 12
+set route_passes 20
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $route_passes
 if {![design_is_routed]} {

@@ -45,8 +45,13 @@ set spine_region_width 40.0
 # power grid
 set rail_width 0.018
 set strap_pitch 5.4
-set upper_pitch 10.8
-set mesh_pitch 10.4
+# M7 straps cross the tiles' M6 pins every 5.4 um, as the tiles' own M5 straps do. The M8 and M9 straps are
+# as wide as the layers allow (2 um) at the pitch that the srams had, since their sheet resistance carries
+# each bump's current across the tile it feeds: with 1.6 um straps every 10.4 um each tile read 1.5 to 2.0%
+# of drop at its pins.
+set upper_pitch 5.4
+set mesh_pitch 5.2
+set mesh_width 2.0
 
 # placement
 set place_density 0.55
@@ -71,10 +76,13 @@ set trunk_buffer(core) BUFx16f_ASAP7_75t_L
 set trunk_buffer(ring) BUFx6f_ASAP7_75t_L
 set trunk_buffer(phase) BUFx6f_ASAP7_75t_L
 set trunk_spacing 110.0
-set delay_buffer BUFx4_ASAP7_75t_L
 set single_load_gate ICGx4_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# The top's register trees and their delay cells are SLVT, as the tile's tree is, so that both scale alike
+# between the corners. With LVT cells the branches balanced at SS reached their registers 90 ps before the
+# tiles' registers at FF.
+set delay_buffer BUFx4_ASAP7_75t_SL
+set register_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set register_root_buffer BUFx12_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 3
 
