@@ -185,6 +185,7 @@ include flow/xec_cluster/cluster.mk
 include flow/scan_flush.mk
 include flow/flat_timing.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # testbench and the project's own simulations
 .PHONY: bench fourstate scan-clocks ci ci-function ci-early
@@ -219,20 +220,6 @@ ci-early: tile-scan
 
 # the test command of the README
 ci: ci-function fourstate scan-clocks ci-flow ci-early
-
-# hand-off to chip integration: layout, abstracts, timing views per corner, netlists, parasitics,
-# constraints by mode, scan chain definitions
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: tile-all cluster-all
-	@mkdir -p $(HANDOFF)/xec_tile $(HANDOFF)/xec_cluster
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/scan_chains.json $(TILE)/views/xec_tile.lef \
-	  $(TILE)/views/xec_tile_*.lib $(HANDOFF)/xec_tile/
-	cp $(CLUSTER)/final.gds $(CLUSTER)/final.v $(CLUSTER)/final.spef $(CLUSTER)/scan_chains.json \
-	  $(CLUSTER)/views/xec_cluster.lef $(CLUSTER)/views/xec_cluster_*.lib $(HANDOFF)/xec_cluster/
-	cp -r constraints/xec_tile $(HANDOFF)/xec_tile/constraints
-	cp -r constraints/xec_cluster $(HANDOFF)/xec_cluster/constraints
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 
 # every level to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff

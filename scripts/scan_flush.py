@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Usage: scripts/scan_flush.py --netlist NETLIST --chains CHAINS --build DIR [--tile-netlist NETLIST]
-[--tile-chains CHAINS] [--seed N] [--simulator verilator|icarus] [--inject FAULT]"""
+[--tile-chains CHAINS] [--table TABLE] [--seed N] [--simulator verilator|icarus] [--inject FAULT]"""
 
 import argparse
 import collections
@@ -96,6 +96,75 @@ def load_chains(path, tile_path):
         chains.append(Chain(chain["name"], port_index(chain["scan_in"]), chain["phase"], chain["length"],
                             chain["scan_out_inverted"], elements))
     return design, chains
+
+
+def read_table(path):
+    """The chains of a hand-off chain table (scripts/scan_table.py): design, and for each chain its ports,
+    phase, length, output polarity and ordered cells."""
+    design = None
+    chains = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#") or fields[0] == "protocol":
+                continue
+            if fields[0] == "design" and len(fields) == 2:
+                design = fields[1]
+            elif fields[0] == "chain" and len(fields) == 8:
+                name, scan_in, scan_out, _, phase, length, output = fields[1:]
+                chains[name] = {"scan_in": scan_in, "scan_out": scan_out, "phase": phase, "length": int(length),
+                                "out_inverted": output == "inverted", "cells": []}
+            elif fields[0] == "cell" and len(fields) == 8 and fields[1] in chains:
+                position, kind, instance, bit, polarity, _ = fields[2:]
+                tile, _, cell = instance.rpartition("/")
+                chains[fields[1]]["cells"].append((int(position), tile, cell, kind, polarity == "inverted",
+                                                   int(bit)))
+            else:
+                sys.exit(f"FAIL table: {path} line {number} is no record of a chain table")
+    return design, chains
+
+
+def describe(cell):
+    position, tile, instance, kind, inverted, bit = cell
+    return f"{tile + '/' if tile else ''}{instance} {kind} bit {bit} {'inverted' if inverted else 'true'}"
+
+
+def compare_table(path, design, chains):
+    """Differences between the chain table and the definition that the flush simulates."""
+    table_design, table = read_table(path)
+    differences = []
+    if table_design != design:
+        differences.append(f"the table is of {table_design}, the definition of {design}")
+    names = [chain.name for chain in chains]
+    for name in sorted(set(table) ^ set(names)):
+        differences.append(f"{name} stands in {'the table' if name in table else 'the definition'} alone")
+    for chain in chains:
+        entry = table.get(chain.name)
+        if entry is None:
+            continue
+        found = []
+        ports = (f"scan_in[{chain.port}]", f"scan_out[{chain.port}]")
+        if (entry["scan_in"], entry["scan_out"]) != ports:
+            found.append(f"ports {entry['scan_in']} {entry['scan_out']}, defined {ports[0]} {ports[1]}")
+        # the tile's chains shift on the phase of its column, which the flush takes as phase 0
+        phase = "column" if design == "xec_tile" else str(chain.phase)
+        if entry["phase"] != phase:
+            found.append(f"phase {entry['phase']}, defined {phase}")
+        if entry["length"] != chain.length:
+            found.append(f"length {entry['length']}, defined {chain.length}")
+        if entry["out_inverted"] != bool(chain.out_inverted):
+            found.append(f"output {'inverted' if entry['out_inverted'] else 'true'}, defined "
+                         f"{'inverted' if chain.out_inverted else 'true'}")
+        if len(entry["cells"]) != len(chain.elements):
+            found.append(f"{len(entry['cells'])} cells, defined {len(chain.elements)}")
+        for position, (cell, element) in enumerate(zip(entry["cells"], chain.elements)):
+            defined = (position, element[0], element[1], element[2], bool(element[3]), element[4])
+            if cell != defined:
+                found.append(f"cell {position}: {describe(cell)}, defined {describe(defined)}")
+        differences += [f"{chain.name}: {text}" for text in found[:3]]
+        if len(found) > 3:
+            differences.append(f"{chain.name}: {len(found) - 3} more differences")
+    return differences
 
 
 def verilog_name(name):
@@ -412,6 +481,7 @@ def main():
     parser.add_argument("--tile-netlist", default="build/xec_tile/final.v")
     parser.add_argument("--tile-chains", default="build/xec_tile/scan_chains.json")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--table", help="a hand-off chain table, which must list the chains as the definition does")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--compiled", default="build/scan_flush/compiled",
@@ -428,6 +498,15 @@ def main():
         if not os.path.exists(path):
             sys.exit(f"FAIL inputs: {path} does not exist")
     design, chains = load_chains(options.chains, options.tile_chains)
+    if options.table:
+        if not os.path.exists(options.table):
+            sys.exit(f"FAIL inputs: {options.table} does not exist")
+        differences = compare_table(options.table, design, chains)
+        if differences:
+            print("\n".join(f"FAIL table {difference}" for difference in differences))
+            sys.exit(f"FAIL scan flush: {options.table} does not list the chains of {options.chains}")
+        cells = sum(len(chain.elements) for chain in chains)
+        print(f"table: {options.table} lists the {len(chains)} chains and {cells} cells of {options.chains}")
     netlists = [options.netlist]
     if design == "xec_cluster":
         for path in (options.tile_netlist, options.tile_chains):
