@@ -166,17 +166,42 @@ check-floorplan-bad:
 	grep -q '^FAIL layers' $(TILE)/check_floorplan_bad.txt
 	@echo "check_floorplan.py fails on tests/cases/floorplan_bad, as it must"
 
-# The shift-mode hold exception is proved on the stitched tile: with scan_en held high, the excepted D
-# pins cannot change their registers. The proof must fail on an exception to the SI pins.
+# The shift-mode hold exceptions are proved on the stitched tile and cluster: with scan_en held high, the
+# excepted D pins cannot change their registers, and every clock gate before them is open. The proof must
+# fail on exceptions to SI pins.
 SHIFT_PROOF = $(OPENROAD) -python -exit scripts/shift_exception_proof.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM
 SHIFT_PROOF_ODB ?= $(TILE)/scan.odb
 
-shift-exception: $(SHIFT_PROOF_ODB)
+shift-exception: $(SHIFT_PROOF_ODB) shift-exception-cluster
 	$(SHIFT_PROOF) --odb $(SHIFT_PROOF_ODB) --sdc constraints/xec_tile/shift.sdc
 	! $(SHIFT_PROOF) --odb $(SHIFT_PROOF_ODB) --sdc tests/cases/shift_exception_bad/shift.sdc \
 	  > $(TILE)/shift_exception_bad.txt 2>&1
 	grep -q 'depends on SI' $(TILE)/shift_exception_bad.txt
 	@echo "shift_exception_proof.py fails on an exception to the SI pins, as it must"
+
+# The cluster's proof follows the excepted paths behind the tile pins into the tile's database. CI lays out
+# no cluster, so it stitches one of its own on the placed tile's early views; make signoff proves the final
+# databases.
+SHIFT_PROOF_CI := build/shift_proof
+SHIFT_PROOF_CLUSTER_ODB ?= $(SHIFT_PROOF_CI)/xec_cluster/scan.odb
+
+$(SHIFT_PROOF_CI)/xec_cluster/scan.odb: $(TILE)/early_views.done FORCE
+	$(MAKE) cluster-scan CLUSTER=$(SHIFT_PROOF_CI)/xec_cluster TILE_VIEWS=$(TILE)/early_views
+
+.PHONY: shift-exception-cluster
+shift-exception-cluster: $(SHIFT_PROOF_CLUSTER_ODB) $(SHIFT_PROOF_ODB)
+	@mkdir -p $(SHIFT_PROOF_CI)
+	$(SHIFT_PROOF) --odb $(SHIFT_PROOF_CLUSTER_ODB) --block xec_tile=$(SHIFT_PROOF_ODB) \
+	  --sdc constraints/xec_cluster/shift.sdc
+	! $(SHIFT_PROOF) --odb $(SHIFT_PROOF_CLUSTER_ODB) --block xec_tile=$(SHIFT_PROOF_ODB) \
+	  --sdc tests/cases/shift_exception_bad_cluster/shift.sdc > $(SHIFT_PROOF_CI)/cluster_bad.txt 2>&1
+	grep -q '^FAIL .*shift.sdc:7: u_tile_n2/.* depends on SI' $(SHIFT_PROOF_CI)/cluster_bad.txt
+	grep -q '^FAIL .*shift.sdc:11: u_memx.req_write.* depends on SI' $(SHIFT_PROOF_CI)/cluster_bad.txt
+	grep -q '^FAIL .*shift.sdc:15: u_scan_clocks.u_gate_phase2.u_icg/ENA: .* depends on ENA' $(SHIFT_PROOF_CI)/cluster_bad.txt
+	! $(SHIFT_PROOF) --odb $(SHIFT_PROOF_CLUSTER_ODB) --block xec_tile=$(SHIFT_PROOF_ODB) \
+	  --sdc tests/cases/shift_exception_bad_cluster/unheld.sdc > $(SHIFT_PROOF_CI)/cluster_unheld.txt 2>&1
+	grep -q '^FAIL .*unheld.sdc:6: u_tile_.2/.*: clock gate .* is not held open' $(SHIFT_PROOF_CI)/cluster_unheld.txt
+	@echo "shift_exception_proof.py fails on exceptions to SI pins and a phase gate's enable, and with scan_en free, as it must"
 
 # the tile through placement, with its checks
 ci-flow: tile-place tile-check check-floorplan-bad shift-exception
@@ -229,6 +254,6 @@ signoff: tile-all cluster-all
 	status=0; \
 	signoff run signoff/xec_tile.toml || status=1; \
 	signoff run signoff/xec_cluster.toml || status=1; \
-	$(MAKE) shift-exception SHIFT_PROOF_ODB=$(TILE)/final.odb || status=1; \
+	$(MAKE) shift-exception SHIFT_PROOF_ODB=$(TILE)/final.odb SHIFT_PROOF_CLUSTER_ODB=$(CLUSTER)/final.odb || status=1; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; \
 	exit $$status

@@ -15,13 +15,8 @@ if {[info exists ::test_pins_free]} {
   # every clock is parked low, so their paths are bounded by one shift phase and take no hold check.
   set_max_delay [expr {4 * $clock_period(clk_scan)}] -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
-  # The scan ports' paths are shift paths, which cross the cluster from the west edge to the spine centre
-  # and the east edge. A shift phase lasts four scan clock periods, so here they are given four core
-  # periods, with hold kept on the launch edge.
-  set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
+  # The scan ports take no multicycle. They keep one core period and the budgets of cluster.sdc, as sign-off
+  # times them in func mode.
 } else {
   # functional mode: shift off
   set_case_analysis 0 [get_ports scan_en]

@@ -30,3 +30,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/xec_cluster/cluster.sdc
+
+# ring port logic
+# The update register is clocked from the ring tree, about 175 ps at SS ahead of the core tree's first
+# synchronizer stage, and its D path would need hold delay that serves no mode. With scan_en high the
+# first stage captures SI, so its D pin takes no data in shift (scripts/shift_exception_proof.py, make
+# shift-exception).
+set_false_path -hold -from [get_cells {u_ring_top.u_update_sync.d*}] -to [get_pins {u_ring_top.u_update_sync.first*/D}]

@@ -71,7 +71,8 @@ The test command is `make ci` (about 14 minutes). It runs:
 - the four-state reset check in Icarus (`scripts/fourstate_check.sh`) and the scan-phase check from every start
   state of the phase counter (`scripts/scan_clocks_check.sh`), each also on its bad input;
 - the tile flow through placement and scan stitching, the floorplan and scan check (`scripts/check_floorplan.py`)
-  and the proof of the tile's shift-mode hold exception (`scripts/shift_exception_proof.py`), each also on its bad
+  and the proof of the shift-mode hold exceptions of both levels (`scripts/shift_exception_proof.py`, the
+  cluster's on a cluster stitched on the early tile views and followed into the tile), each also on its bad
   input;
 - `signoff run --early` on the stitched tile and on the synthesized cluster, the latter with early views of the
   placed tile.
