@@ -125,6 +125,22 @@ foreach inst [insts_under {u_scan_clocks.}] {
   }
 }
 set result_logic [port_drivers [lmap bit [port_bits res_out] {$block findBTerm $bit}]]
+# The column 3 multiplexer clocks the east edge, so every register behind it stands there too. The reset
+# register of the east edge had been placed at the spine centre, 140 um from its branch, and the tree's
+# repair gave it a copy of the branch root that left it 130 ps early.
+set pending [list [[[$block findInst u_scan_clocks.u_mux_core_column3.u_mux] findITerm Y] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match u_scan_clocks.* [$inst getName]]} {
+      lappend pending [[net_driver_of_inst $inst] getNet]
+    } elseif {$inst ni $result_logic} {
+      lappend result_logic $inst
+    }
+  }
+}
 set spine_logic {}
 foreach inst [insts_under {u_spine.}] {
   if {$inst ni $result_logic} {
