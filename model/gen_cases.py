@@ -2,14 +2,15 @@
 
 import argparse
 import os
+import random
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import xec_model as m
-from case_format import (Case, copy_edge, first_core_edge_after, last_ring_edge_before, lane_result,
-                         make_config, ring_time, word, xbar, encode, P)
+from case_format import (END, HEADER, PROG, Case, copy_edge, first_core_edge_after, last_ring_edge_before,
+                         lane_result, make_config, ring_time, word, xbar, encode, P)
 
 TILES = m.TILES
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -979,6 +980,249 @@ def case_state_file(lanes):
     return case
 
 
+# Scan shift: records of one step each, replayed in order by the bench. A clock step carries the word row of
+# lane 0 of tile T in payload bits 2T+1:2T, and ring_in and ring_shift in bits 16 and 17 (bits 0 and 1 for a
+# ring step). A level step sets rst_core_n, rst_ring_n, test_mode and scan_en from bits 0 to 3 with every clock
+# parked low.
+LEVELS = 0x30
+CORE_STEP = 0x31
+RING_STEP = 0x32
+SCAN_STEP = 0x33
+EXPECT_RES = 0x34
+EXPECT_RING = 0x35
+SCAN_PERIOD_PS = 1250
+
+# the three words of lane 0 and their results: LUT0 of table 0, NOT of lane 1, STORE of entry 2
+SYMBOL_VALUES = (0, 1, m.X)
+
+
+def symbol_words():
+    return (word(12, UNKNOWN, UNKNOWN, UNKNOWN, UNKNOWN),
+            word(1, lane_result(1)),
+            word(0, UNKNOWN))
+
+
+class ScanModel:
+    # Lane 1 of every tile runs LUT0 throughout, so its result is 0 and NOT of it is 1. Every slot exports
+    # lane 0 under the reset configuration, so the four nets of a tile carry one value.
+
+    def __init__(self):
+        self.known = False
+        self.op = [0] * TILES
+        self.rd = [0] * TILES
+        self.result = [0] * TILES
+        self.export = [0] * TILES
+        self.spine = [0] * TILES
+        self.res_out = [0] * TILES
+        self.segments = [[None] * m.SEGMENT_BITS for _ in range(TILES)]
+        self.ring_in_reg = 0
+        self.ring_shift_reg = 0
+        self.ring_out_reg = None
+
+    def feed(self, tile):
+        # ring order n0, n1, n2, n3, s3, s2, s1, s0
+        if tile == 0:
+            return self.ring_in_reg
+        if tile < 4:
+            return self.segments[tile - 1][-1]
+        if tile == 7:
+            return self.segments[3][-1]
+        return self.segments[tile + 1][-1]
+
+    def edge(self, tiles, symbols, spine, east, west, rings, ring_in=0, ring_shift=0):
+        # every register clocked by this edge takes what stood before it
+        moving = rings if self.ring_shift_reg else ()
+        feeds = {tile: self.feed(tile) for tile in moving}
+        s0_out = self.segments[4][-1]
+        if east:
+            self.res_out = list(self.spine)
+        if spine:
+            self.spine = list(self.export)
+        for tile in tiles:
+            self.export[tile] = self.result[tile]
+            self.result[tile] = self.rd[tile]
+            self.rd[tile] = SYMBOL_VALUES[self.op[tile]]
+            self.op[tile] = symbols[tile]
+        for tile in moving:
+            self.segments[tile] = [feeds[tile]] + self.segments[tile][:-1]
+        if west:
+            if self.ring_shift_reg:
+                self.ring_out_reg = s0_out
+            self.ring_in_reg = ring_in
+            self.ring_shift_reg = ring_shift
+
+    def scan_pulse(self, phase, symbols, ring_in, ring_shift):
+        # column c and the top's registers of phase c: west end 0, spine 1, res_out 3
+        column = (phase, phase + 4)
+        self.edge(column, symbols, phase == 1, phase == 3, phase == 0, column, ring_in, ring_shift)
+
+    def core_edge(self, symbols):
+        self.edge(range(TILES), symbols, True, True, False, ())
+
+    def ring_edge(self, ring_in, ring_shift):
+        self.edge((), None, False, False, True, range(TILES), ring_in, ring_shift)
+
+    def res_out_word(self):
+        if not self.known:
+            return None
+        value = 0
+        for net in range(32):
+            value |= m.net_code(self.res_out[net // 4]) << (2 * net)
+        return value
+
+
+class ScanSteps:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.model = ScanModel()
+        self.records = []
+        self.res_expected = None
+        self.ring_expected = None
+        self.time_ps = 0
+        self.count = 0
+        self.sampled = [0] * TILES
+        self.core_pin = 1
+        self.ring_pin = 1
+        self.test_mode = 0
+        self.scan_en = 0
+
+    # an expectation record precedes the step after which it holds, so the model moves first
+    def step(self, kind, aux, payload, length_ps):
+        res_out = self.model.res_out_word()
+        ring_out = self.model.ring_out_reg
+        if res_out != self.res_expected:
+            care = 0 if res_out is None else 1
+            self.records.append((self.count, EXPECT_RES, care, res_out or 0))
+            self.res_expected = res_out
+        if ring_out != self.ring_expected:
+            care = 0 if ring_out is None else 1
+            self.records.append((self.count, EXPECT_RING, care << 1 | (ring_out or 0), 0))
+            self.ring_expected = ring_out
+        self.records.append((self.count, kind, aux, payload))
+        self.count += 1
+        self.time_ps += length_ps
+
+    def levels(self, **pins):
+        for name, value in pins.items():
+            setattr(self, name, value)
+        payload = self.core_pin | self.ring_pin << 1 | self.test_mode << 2 | self.scan_en << 3
+        self.step(LEVELS, 0, payload, 1000)
+
+    def fresh(self, tile, exclude=()):
+        choices = [symbol for symbol in range(3) if symbol != self.sampled[tile] and symbol not in exclude]
+        return self.rng.choice(choices)
+
+    def core(self, symbols=None):
+        if symbols is None:
+            symbols = [self.fresh(tile) for tile in range(TILES)]
+            self.sampled = list(symbols)
+        self.model.core_edge(symbols)
+        self.step(CORE_STEP, 0, pack_symbols(symbols), P)
+
+    def ring(self, ring_in, ring_shift, reset=False):
+        if reset:
+            self.model.ring_in_reg = 0
+            self.model.ring_shift_reg = 0
+            self.model.ring_out_reg = 0
+        else:
+            self.model.ring_edge(ring_in, ring_shift)
+        self.step(RING_STEP, 0, ring_in | ring_shift << 1, m.RING_PERIOD_PS)
+
+    def shift(self, number, pulses, ring_random):
+        # A tile takes a new symbol at its phase and sees a third one at the other pulses of the round, so an
+        # edge that is missing, extra or on another pulse changes what it exports.
+        for pulse in range(pulses):
+            phase = pulse % 4
+            if phase == 0:
+                round_symbols = [self.fresh(tile) for tile in range(TILES)]
+            symbols = []
+            for tile in range(TILES):
+                if tile % 4 == phase:
+                    symbols.append(round_symbols[tile])
+                else:
+                    symbols.append(self.fresh(tile, (round_symbols[tile],)))
+            for tile in range(TILES):
+                if tile % 4 == phase:
+                    self.sampled[tile] = symbols[tile]
+            ring_in = self.rng.getrandbits(1) if ring_random else 0
+            self.model.scan_pulse(phase, symbols, ring_in, 1)
+            self.step(SCAN_STEP, number << 20 | pulse, pack_symbols(symbols) | ring_in << 16 | 1 << 17,
+                      SCAN_PERIOD_PS)
+
+
+def pack_symbols(symbols):
+    return sum(symbol << (2 * tile) for tile, symbol in enumerate(symbols))
+
+
+def case_scan_shift(lanes):
+    steps = ScanSteps(11)
+    rng = steps.rng
+    idle = [0] * TILES
+
+    # both resets in functional mode, then lanes 0 and 1 settle at 0
+    steps.levels(core_pin=0, ring_pin=0)
+    for _ in range(10):
+        steps.core(idle)
+    for _ in range(5):
+        steps.ring(0, 0, reset=True)
+    steps.levels(core_pin=1, ring_pin=1)
+    for edge in range(1, 31):
+        if edge == 16:
+            steps.model.known = True
+        steps.core(idle)
+
+    # The configuration registers are not checked in shift, where their content is not specified, so the
+    # lanes are checked with a ring of zeros and the ring separately, with the lanes unchecked.
+    for _ in range(3):
+        steps.ring(0, 0)
+    for _ in range(m.RING_BITS + 2):
+        steps.ring(0, 1)
+    if any(bit != 0 for segment in steps.model.segments for bit in segment):
+        raise ValueError("scan_shift: ring not cleared")
+    for _ in range(8):
+        steps.core()
+
+    # shift, capture, shift; each shift stops on phase 1, and the second must start at phase 0 again
+    steps.levels(test_mode=1)
+    steps.levels(scan_en=1)
+    steps.shift(1, 4 * 64 + 2, False)
+    steps.levels(scan_en=0)
+    steps.core()
+    steps.ring(0, 1)
+    steps.core()
+    steps.levels(scan_en=1)
+    steps.shift(2, 4 * 64 + 2, False)
+    steps.levels(scan_en=0)
+    steps.levels(test_mode=0)
+    for _ in range(8):
+        steps.core()
+
+    # a random image, shifted until it has left the ring, then the bits shifted in come out in func
+    for _ in range(m.RING_BITS + 2):
+        steps.ring(rng.getrandbits(1), 1)
+    steps.model.known = False
+    steps.levels(test_mode=1)
+    steps.levels(scan_en=1)
+    steps.shift(3, 4 * (m.RING_BITS + 4) + 2, True)
+    steps.levels(scan_en=0)
+    steps.levels(test_mode=0)
+    for _ in range(m.RING_BITS + 4):
+        steps.ring(rng.getrandbits(1), 1)
+    steps.step(END, 0, 0, P)
+
+    prog = []
+    words = symbol_words()
+    for row, value in enumerate(words):
+        for tile in range(TILES):
+            for lane in range(lanes):
+                prog.append((row, PROG, tile * 16 + lane, 1 << 32 | (value if lane == 0 else words[0])))
+    end = -(-steps.time_ps // P)
+    header = (end, HEADER, lanes << 16 | P, len(prog) << 42 | len(steps.records) << 21)
+    lines = ["// generated by model/gen_cases.py: scan_shift"]
+    for cycle, kind, aux, payload in [header] + prog + steps.records:
+        lines.append("%08x%02x%06x%016x" % (cycle, kind, aux, payload))
+    return lines
+
 CASES = {
     "workload": case_workload,
     "operators": case_operators,
@@ -992,8 +1236,23 @@ CASES = {
     "state_file": case_state_file,
 }
 
+STEPPED_CASES = {
+    "scan_shift": case_scan_shift,
+}
+
+
+def build_stepped(name, lanes):
+    begin = time.time()
+    lines = STEPPED_CASES[name](lanes)
+    with open(os.path.join(OUTPUT, name + ".hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("%-16s %7d core cycles  %7d records  %.1f s" % (name, int(lines[1][:8], 16), len(lines) - 1,
+                                                          time.time() - begin))
+
 
 def build(name, lanes):
+    if name in STEPPED_CASES:
+        return build_stepped(name, lanes)
     case = CASES[name](lanes)
     begin = time.time()
     expected = m.simulate(case.stimulus(), lanes)
@@ -1017,7 +1276,7 @@ def main():
     parser.add_argument("--lanes", type=int, default=16, help="LANES of xec_pkg that the cases are written for")
     args = parser.parse_args()
     os.makedirs(OUTPUT, exist_ok=True)
-    for name in args.names or list(CASES):
+    for name in args.names or list(CASES) + list(STEPPED_CASES):
         build(name, args.lanes)
 
 

@@ -5,11 +5,14 @@ patience = 4
 # the tile's views: the routed tile's, or in CI the early views of the placed tile
 [vars]
 tile_views = "build/xec_tile/views"
+# the build folders of both levels, which -D points at a trial's
+tile_build = "build/xec_tile"
+cluster_build = "build/xec_cluster"
 
 [files]
-synth = "build/xec_cluster/synth.v"
-odb = "build/xec_cluster/final.odb"
-gds = "build/xec_cluster/final.gds"
+synth = "$cluster_build/synth.v"
+odb = "$cluster_build/final.odb"
+gds = "$cluster_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +32,16 @@ name = "fakeram_256x64"
 [[macro]]
 name = "xec_tile"
 lef = "$tile_views/xec_tile.lef"
-gds = "build/xec_tile/final.gds"
+gds = "$tile_build/final.gds"
 lib = { slow = "$tile_views/xec_tile_SS.lib", typical = "$tile_views/xec_tile_TT.lib", fast = "$tile_views/xec_tile_FF.lib" }
+
+# the shift run: scan_en high, clocks parked around its changes, one phase per column. It drives the RTL's
+# registers through their functional inputs in shift, which only holds before scan stitching, so it stays out
+# of the gate-level runs.
+[[extra_bench]]
+top = "xec_cluster_tb"
+files = ["tb/xec_cluster_tb.sv"]
+plusargs = ["+test=scan_shift"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -41,7 +52,7 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # the bump map is written from the power grid; the committed copy must equal the one just built
 [[rebuilt]]
 committed = "signoff/xec_cluster.bumps.toml"
-built = "build/xec_cluster/bumps.toml"
+built = "$cluster_build/bumps.toml"
 
 # port drivers and loads; the budgets of func and capture are the locked ones, shift takes them too
 [[timing.port]]

@@ -20,6 +20,12 @@ module xec_cluster_tb;
   localparam logic [7:0] RSTRING = 8'h28;
   localparam logic [7:0] RINGEXP = 8'h2C;
   localparam logic [7:0] RINGEXPB = 8'h2D;
+  localparam logic [7:0] LEVELS = 8'h30;
+  localparam logic [7:0] CORESTEP = 8'h31;
+  localparam logic [7:0] RINGSTEP = 8'h32;
+  localparam logic [7:0] SCANSTEP = 8'h33;
+  localparam logic [7:0] STEPRES = 8'h34;
+  localparam logic [7:0] STEPRING = 8'h35;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -484,6 +490,130 @@ module xec_cluster_tb;
     end
   endtask
 
+  // stepped cases: one clock pulse a record, every other clock parked low, outputs checked after each
+  function automatic bit stepped_case();
+    logic [7:0] kind = rec_kind(1 + prog_count);
+    return core_count > 0 && kind >= LEVELS && kind <= STEPRING;
+  endfunction
+
+  task automatic drive_rows(logic [15:0] rows);
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        op_valid[tile][lane] = prog[rows[2*tile +: 2]][tile][lane][32];
+        op_word[tile][32*lane +: 32] = prog[rows[2*tile +: 2]][tile][lane][31:0];
+      end
+    end
+  endtask
+
+  function automatic string step_label(int step, logic [7:0] kind, logic [23:0] aux);
+    case (kind)
+      SCANSTEP: return $sformatf("clk_scan pulse %0d of shift %0d (step %0d), phase %0d", aux[19:0], aux[23:20], step,
+                                 aux[19:0] % 4);
+      CORESTEP: return $sformatf("clk_core edge at step %0d, scan_en %b, test_mode %b", step, scan_en, test_mode);
+      RINGSTEP: return $sformatf("clk_ring edge at step %0d, scan_en %b, test_mode %b", step, scan_en, test_mode);
+      default: return $sformatf("step %0d, scan_en %b, test_mode %b, all clocks parked", step, scan_en, test_mode);
+    endcase
+  endfunction
+
+  task automatic step_process();
+    longint now = 0;
+    int cursor = 1 + prog_count;
+    int step_end = 1 + prog_count + core_count;
+    bit res_care = 1'b0;
+    logic [63:0] res_expected = '0;
+    bit ring_care = 1'b0;
+    logic ring_expected = 1'b0;
+    while (cursor < step_end) begin
+      logic [7:0] kind = rec_kind(cursor);
+      logic [23:0] aux = rec_aux(cursor);
+      logic [63:0] payload = rec_payload(cursor);
+      int step = int'(rec_cycle(cursor));
+      real length = 0.0;
+      longint start = now;
+      longint target;
+      cursor++;
+
+      case (kind)
+        STEPRES: begin
+          res_care = aux[0];
+          res_expected = payload;
+          continue;
+        end
+        STEPRING: begin
+          ring_care = aux[1];
+          ring_expected = aux[0];
+          continue;
+        end
+        ENDRUN: begin
+          finish_run();
+          return;
+        end
+        LEVELS: length = 1000.0;
+        CORESTEP: length = 1176.0;
+        RINGSTEP: length = 10000.0;
+        SCANSTEP: length = 1250.0;
+        default: fatal($sformatf("unknown step record kind %0h at %0d", kind, cursor - 1));
+      endcase
+
+      // inputs, edge, falling edge, then the outputs just before the next step
+      if (kind == LEVELS) begin
+        target = start + to_ps(length / 2.0);
+        #((target - now) * 1ps);
+        now = target;
+        rst_core_n = payload[0];
+        rst_ring_n = payload[1];
+        test_mode = payload[2];
+        scan_en = payload[3];
+      end else begin
+        if (kind != RINGSTEP) begin
+          drive_rows(payload[15:0]);
+        end
+        if (kind == RINGSTEP || kind == SCANSTEP) begin
+          ring_in = kind == RINGSTEP ? payload[0] : payload[16];
+          ring_shift = kind == RINGSTEP ? payload[1] : payload[17];
+          ring_update = 1'b0;
+        end
+        target = start + to_ps(length / 4.0);
+        #((target - now) * 1ps);
+        now = target;
+        case (kind)
+          CORESTEP: clk_core = 1'b1;
+          RINGSTEP: clk_ring = 1'b1;
+          default: clk_scan = 1'b1;
+        endcase
+        target = start + to_ps(3.0 * length / 4.0);
+        #((target - now) * 1ps);
+        now = target;
+        clk_core = 1'b0;
+        clk_ring = 1'b0;
+        clk_scan = 1'b0;
+      end
+
+      target = start + to_ps(7.0 * length / 8.0);
+      #((target - now) * 1ps);
+      now = target;
+      if (res_care && res_out !== res_expected) begin
+        for (int net = 0; net < 32; net++) begin
+          if (res_out[2*net +: 2] !== res_expected[2*net +: 2]) begin
+            fail($sformatf("res_out mismatch after %s: net %0d (tile %0d, column %0d) expected %b, seen %b; expected %h, seen %h",
+                           step_label(step, kind, aux), net, net / 4, net / 4 % 4, res_expected[2*net +: 2],
+                           res_out[2*net +: 2], res_expected, res_out));
+            break;
+          end
+        end
+      end
+      if (ring_care && ring_out !== ring_expected) begin
+        fail($sformatf("ring_out mismatch after %s: expected %b, seen %b", step_label(step, kind, aux),
+                       ring_expected, ring_out));
+      end
+
+      target = start + to_ps(length);
+      #((target - now) * 1ps);
+      now = target;
+    end
+    fatal("stepped case ends without an end record");
+  endtask
+
   task automatic watchdog();
     #((to_ps(1176.0 * (end_cycle + 64))) * 1ps);
     fatal($sformatf("watchdog: run did not end by clk_core cycle %0d", end_cycle + 64));
@@ -495,11 +625,18 @@ module xec_cluster_tb;
       op_word[tile] = '0;
     end
     load_case();
-    fork
-      core_process();
-      ring_process();
-      watchdog();
-    join_none
+    if (stepped_case()) begin
+      fork
+        step_process();
+        watchdog();
+      join_none
+    end else begin
+      fork
+        core_process();
+        ring_process();
+        watchdog();
+      join_none
+    end
   end
 
 endmodule
