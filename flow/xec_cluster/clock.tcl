@@ -102,7 +102,9 @@ foreach kind {core ring} {
 
 # phase trunks
 # Each phase runs from its gate at the west end to the two multiplexers of its column tap. Phase 0 also
-# feeds the west end's roots, on a branch delayed to its column's arrival.
+# feeds the west end's roots, on a branch of its own from the trunk's start, as the core clock's return
+# branch leaves its trunk early. Taken back from column 0's tap, it left the west end 80 ps behind column
+# 0's tiles in shift.
 for {set phase 0} {$phase < 4} {incr phase} {
   set y [expr {$axis + (3 + 2 * $phase) * $row_height}]
   set gate [$block findInst u_scan_clocks.u_gate_phase$phase.u_icg]
@@ -120,9 +122,10 @@ for {set phase 0} {$phase < 4} {incr phase} {
   foreach kind {core ring} {
     [mux_pin $kind column$phase B1] connect $net
   }
+  set phase_tap_net($phase) $net
   if {$phase == 0} {
-    set west_phase_net [clock_branch $net [list $tap_point(0) $y] [list $west_mux_x $y] $buffer $trunk_spacing \
-      clock_phase0_return]
+    set west_phase_net [clock_branch $phase_entry(0) [list $entry_x $y] [list $west_mux_x $y] $buffer $trunk_spacing \
+      clock_phase0_west]
     foreach kind {core ring} {
       [mux_pin $kind west B1] connect $west_phase_net
     }
@@ -272,6 +275,31 @@ foreach inst [$block getInsts] {
 }
 close $file
 report_clock_skew -digits 1 >> $build/cts_clocks.txt
+
+# phase 0 within its column
+# Phases are balanced only within a column. In shift the west end's registers take phase 0 with column 0's
+# tiles, so whichever of the two branches arrives first is delayed to the other. The scan clock is traced
+# through the multiplexers' phase inputs with shift on.
+unset_disable_timing -from B1 -to Y [get_cells u_scan_clocks.u_mux_*.u_mux]
+set_case_analysis 1 [get_ports scan_en]
+set column0_pins [lmap name {u_tile_n0 u_tile_s0} {[$block findInst $name] findITerm clk_core}]
+set west_shift [mean_pin_arrival $branch_registers(core_west)]
+set column0_shift [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]
+if {$west_shift > $column0_shift} {
+  lassign [inst_centre [$block findInst u_scan_clocks.u_mux_core_column0.u_mux]] x y
+  delay_to_target $phase_tap_net(0) $column0_pins [expr {$west_shift - $tile_insertion(core)}] $delay_buffer \
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_column0_delay
+} else {
+  lassign [inst_centre [$block findInst u_scan_clocks.u_mux_core_west.u_mux]] x y
+  delay_to_target $west_phase_net $branch_registers(core_west) $column0_shift $delay_buffer \
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_west_delay
+}
+detailed_placement
+estimate_parasitics -placement
+set file [open $build/cts_clocks.txt a]
+puts $file [format "shift: west end registers %6.1f ps, column 0 tile registers %6.1f ps" \
+  [mean_pin_arrival $branch_registers(core_west)] [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]]
+close $file
 unset_case_analysis [get_ports scan_en]
 
 write_db $build/cts_tree.odb
