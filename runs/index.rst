@@ -19,13 +19,15 @@ cluster-cts-2      xec_cluster  clock tree   +61.3     0         +1.8         n/
 cluster-grt-2      xec_cluster  global route +32.1     0         +3.4         0         1,347 (10th) 66,941
 cluster-route-2    xec_cluster  routed       +14.2     0         +2.3         0         782 (13th)   66,941
 cluster-signoff-1  xec_cluster  sign-off     +47.8     0         +2.3 (-311)  0         782          66,941
+cluster-route-3    xec_cluster  routed       +40.0     0         +0.8 (-295)  0         0            66,941
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
 ``cluster-grt-1.rst``, ``tile-route-1.rst`` and ``tile-signoff-1.rst`` (their slack is sign-off's; the hold in
 brackets is shift mode), ``tile-eco-1.rst`` (a repair on the routed tile, dropped after its detailed route
 broke), ``cluster-cts-2.rst`` (the cluster's clock trees on the routed tile's views), ``cluster-route-2.rst`` and
-``cluster-signoff-1.rst``. The DRC count is the detailed router's, after the pass named. Hold is at FF. The
+``cluster-signoff-1.rst``, and ``cluster-route-3.rst`` (a trial on the views of tile-route-1 that cleared
+the memory channel and rebuilt the grid and the top's clock branches; its slack is sign-off's). The DRC count is the detailed router's, after the pass named. Hold is at FF. The
 figures of cluster-grt-1 rest on views of the placed tile and are not a measurement; from cluster-cts-2 on, the
 cluster is built on the routed tile's views. The row cluster-grt-2 gives the router's count after the tenth pass
 of a run on that global route that was stopped there. The slack of cluster-route-2 is the flow's own report on the
