@@ -22,7 +22,7 @@ cluster-cts: $(CLUSTER)/cts.odb
 cluster-route: $(CLUSTER)/routed.odb
 cluster-final: $(CLUSTER)/final.gds $(CLUSTER)/scan_chains.json
 cluster-report: $(CLUSTER)/report/summary.txt
-cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/views.done
+cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout.png $(CLUSTER)/views.done
 
 # tile views
 # The cluster is built on the routed tile's views (tile-views). CI stops before the tile is routed, so
@@ -130,6 +130,10 @@ $(CLUSTER)/final.gds: $(CLUSTER)/gds.stamp
 
 $(CLUSTER)/final.png: $(CLUSTER)/final.gds flow/xec_cluster/final_picture.py
 	$(call run,klayout -zz -r flow/xec_cluster/final_picture.py -rd gds_file=$< -rd png_file=$@,$(CLUSTER)/final_picture.log)
+
+# picture of the routed cluster with every tile's own cells, coloured by unit
+$(CLUSTER)/layout.png: $(CLUSTER)/final.odb $(TILE)/final.odb flow/xec_cluster/picture.py
+	$(call run,$(OPENROAD) -python -exit flow/xec_cluster/picture.py $(CLUSTER)/final.odb $@ $(TILE)/final.odb,$(CLUSTER)/layout_picture.log)
 
 # scan chain definition, the tile segments by the tile's own definition
 TILE_CHAINS := $(firstword $(wildcard $(TILE)/scan_chains.json) $(TILE)/scan_chains_placed.json)

@@ -1,4 +1,7 @@
-"""Usage: openroad -python -exit flow/xec_cluster/picture.py build/xec_cluster/placed.odb build/xec_cluster/placed.png"""
+"""Usage: openroad -python -exit flow/xec_cluster/picture.py CLUSTER.odb OUT.png [TILE.odb]
+
+With the tile's database, each tile instance shows the tile's own cells, and every cell takes the colour of its
+unit rather than of its placement region, since the regions are gone once the clock tree is built."""
 
 import struct
 import sys
@@ -28,6 +31,52 @@ CELL = {
     None: (90, 90, 90),
 }
 TAP = (185, 185, 185)
+UNIT = {
+    "u_memx.": (220, 120, 20),
+    "u_spine.": (200, 40, 40),
+    "u_ring_top.": (40, 140, 40),
+    "u_reset_": (20, 130, 130),
+    "u_scan_clocks.": (20, 130, 130),
+    "hold": (150, 150, 60),
+    "clk": (30, 30, 200),
+    "clock_": (30, 30, 200),
+}
+LANE = ((70, 110, 170), (110, 150, 205))
+TILE_SHARED = (150, 90, 160)
+FILL_TYPES = ("CORE_SPACER",)
+
+
+def unit_colour(name):
+    for prefix, colour in UNIT.items():
+        if name.startswith(prefix):
+            return colour
+    return CELL[None]
+
+
+def is_fill(master):
+    return master.getType() in FILL_TYPES or master.getName().startswith(("FILLER", "DECAP"))
+
+
+def tile_cells(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_fill(master) or master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+            continue
+        name = inst.getName()
+        if name.startswith("g_lane"):
+            lane = int(name.split("[")[1].split("]")[0].strip("\\"))
+            colour = LANE[lane % 2]
+        elif name.startswith(("clk", "clock")):
+            colour = UNIT["clk"]
+        else:
+            colour = TILE_SHARED
+        box = inst.getBBox()
+        cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour))
+    return block.getDieArea().dy(), cells
 
 
 class Canvas:
@@ -83,13 +132,27 @@ def main():
             box = inst.getBBox()
             colour = SRAM if inst.getMaster().getName().startswith("fakeram") else TILE
             canvas.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour, OUTLINE)
+    by_unit = len(sys.argv) > 3
+    if by_unit:
+        tile_height, cells = tile_cells(sys.argv[3])
+        for inst in insts:
+            if inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("fakeram"):
+                x, y = inst.getLocation()
+                mirrored = inst.getOrient() == "MX"
+                for x_low, y_low, x_high, y_high, colour in cells:
+                    if mirrored:
+                        y_low, y_high = tile_height - y_high, tile_height - y_low
+                    canvas.box(x + x_low, y + y_low, x + x_high, y + y_high, colour)
     for inst in insts:
         master = inst.getMaster()
-        if master.isBlock():
+        if master.isBlock() or (by_unit and is_fill(master)):
             continue
         box = inst.getBBox()
         if master.getType() in ("CORE_WELLTAP", "ENDCAP"):
             canvas.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), TAP)
+            continue
+        if by_unit:
+            canvas.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), unit_colour(inst.getName()))
             continue
         group = inst.getGroup()
         region = group.getRegion().getName() if group is not None else None
