@@ -3,19 +3,144 @@ Motmot-XEC integration notes
 
 The cluster is placed 48 times on the chip. Each copy takes decoded operations from the instruction-store
 partitions to its north and south, exchanges memory values with the memory partition at its west edge, and drives
-its 32 bus nets east to the next cluster. This note gives what the chip needs from the cluster's neighbours and
-what the cluster hands over. Ports and their timing are given in the interface document.
+its 32 bus nets east to the next cluster. It is clocked from the chip spine at its southwest corner and fed from
+bumps over its whole area. Ports and their cycle-level behaviour are given in the interface document, and the
+functional rules in the specification.
+
+The design is not signed off. Both levels end SIGNOFF OPEN (tile-signoff-1, cluster-signoff-1), and every miss
+is on the pending list with its figure (see Open items). Each figure below names the run that measured it. The
+hand-off views of handoff-1 are those of tile-signoff-1 and cluster-signoff-1, that is the tile of tile-route-1
+and the cluster of cluster-route-2. The later trial cluster-route-3 changed the cluster's grid, clock branches
+and placement regions, and its figures are given where they replace older ones.
+
+Outline and pins
+----------------
+
+The cluster of cluster-route-2 is 457.434 x 146.34 um, and the tile of tile-route-1 96.93 x 65.34 um. The tile's
+floorplan now sizes its core for the routed cells at 52%, as the specification's section Sizes and margins from
+the runs derives, so the rebuilt tile and the cluster around it grow. The figures above hold until the rebuilt
+levels are recorded. The outlines locked at RTL freeze are ceilings of 7,100 um2 for the tile and 74,000 um2 for
+the cluster.
+
+The tiles stand in two rows of four, the north row upright (R0) and the south row mirrored about the spine axis
+(MX), so that both rows face the spine with their spine edges. The SRAMs stand at the west end. The tiles route
+signals on M2 to M6 and the cluster on M2 to M7. M8 and M9 carry power only. The cluster's abstract blocks every
+layer over the whole outline, so the chip routes nothing across a cluster.
+
+Pins of the cluster, with positions from the abstract of handoff-1:
+
+=========================================== ======= ===== ==========================================================
+pins                                        edge    layer position
+=========================================== ======= ===== ==========================================================
+``op_t0_*`` to ``op_t3_*``                  north   M5    each bit directly above the pin of tile ``n{T}`` it feeds,
+                                                          x 46.1 to 446.6 um
+``op_t4_*`` to ``op_t7_*``                  south   M5    each bit directly below the pin of tile ``s{T-4}`` it
+                                                          feeds, x 46.1 to 446.6 um
+``clk_core``, ``clk_scan``, ``clk_ring``,   south   M5    southwest corner, about 1.0 um apart from x 1.5 um, in
+``rst_core_n``, ``rst_ring_n``                            this order
+``mem_req_*``, ``mem_rd_value``             west    M6    y 26.7 to 119.6 um, across the west SRAM column to the
+                                                          memory channel
+``ring_*``, ``scan_en``, ``test_mode``,     west    M4    north strip above the SRAMs, y 121.3 to 145.1 um
+``scan_in``, ``scan_out``
+``res_out``                                 east    M4    one tile height centred on the spine axis, y 41.0 to
+                                                          105.3 um
+=========================================== ======= ===== ==========================================================
+
+Pins of the tile, in its own upright orientation (the outer edge is north, the spine edge south):
+
+=========================================== ======= ===== ==========================================================
+pins                                        edge    layer position
+=========================================== ======= ===== ==========================================================
+``op_valid``, ``op_word``                   outer   M5    lane L's 33 bits above lane L's slice of the core
+``clk_core``, ``clk_ring``                  spine   M5    at the centre of the edge, about 1.0 um apart
+``scan_in``, ``scan_out``, ``tile_id``,     spine   M5    west of the clocks, in this order from the west end
+``ld_nets``, ``ld_half``, ``ld_lane``,
+``ld_tile``, ``ld_valid``, ``bus_out``,
+``ring_copy``, ``rst_core_n``
+``ring_in``, ``ring_shift``, ``ring_out``,  spine   M5    east of the clocks, in this order
+``bus_in``, ``scan_en``
+``VDD``, ``VSS``                            core    M6    the tile's M6 straps, reached by the cluster's M7 straps
+=========================================== ======= ===== ==========================================================
 
 Clocks
 ------
 
-``clk_core`` enters at the southwest corner from the chip spine, with ``clk_scan`` beside it. Port budgets count
-from the mean clock arrival at the registers of the port, as every partition of the chip is clocked from the same
-spine with the same insertion (595 ps budgeted from the corner pin, 395 ps in the top's tree and 200 ps in the
-tile's). A neighbour that is clocked earlier or later than that must add the difference to its own budget.
+``clk_core`` enters at the southwest corner from the chip spine, with ``clk_scan`` and ``clk_ring`` beside it.
+Inside the cluster a balanced tree runs from the corner pin to the spine centre, to the centres of the west and
+east column pairs, and to the four column taps, from which each tap feeds the clock pins of its two tiles. The
+top's own registers hang on branches that are delayed to the tiles' registers.
 
-``clk_ring`` is asynchronous to ``clk_core`` and at most 100 MHz. ``clk_scan`` is parked low outside shift, and
-``scan_en`` and ``test_mode`` change only while all three clocks are parked low.
+The chip must deliver these clocks at the corner pins:
+
+============== ========================= ===========================================================================
+clock          period                    at the pin
+============== ========================= ===========================================================================
+``clk_core``   1.176 ns (850 MHz at SS)  rising edge active, early enough that the cluster's registers, reached a
+                                         mean 526.0 ps later at SS and 357.5 ps later at FF (cluster-signoff-1,
+                                         flat timing), are clocked with the registers of the neighbouring partitions
+``clk_ring``   10 ns or longer           asynchronous to ``clk_core``
+``clk_scan``   1.25 ns in shift          parked low in func and capture
+============== ========================= ===========================================================================
+
+The constraints drive every input, the clocks included, from a ``BUFx4_ASAP7_75t_L`` and limit every transition
+to 200 ps. The timing views are written with the clock ports driven ideally, because the timing model counts a
+driving cell into every arc. ``scan_en`` and ``test_mode`` change only while all three clocks are parked low.
+
+Port budgets count from the mean clock arrival at the registers of the port, as every partition of the chip is
+clocked from the same spine with the same insertion. A neighbour whose registers are clocked earlier or later than
+the cluster's must add the difference to its own budget.
+
+The insertion is budgeted at 595 ps from the corner pin, 395 ps in the top's tree and 200 ps in the tile's, with
+100 ps of skew over every register of the cluster. As built:
+
+=============================================== ============== ============== ==================================
+item                                            SS             FF             run
+=============================================== ============== ============== ==================================
+corner pin to the tiles' ``clk_core`` pins      310.2 to 321.1 215.5 to 221.4 cluster-route-2, extracted
+                                                ps             ps             parasitics
+tile pin to the tile's registers, mean          208.8 ps       136.3 ps       tile-route-1
+corner pin to every register, mean              526.0 ps       357.5 ps       cluster-signoff-1, flat timing
+spread over the 20,082 ``clk_core`` registers   180.7 ps       121.2 ps       cluster-signoff-1, flat timing
+=============================================== ============== ============== ==================================
+
+The spread misses its 100 ps. Its earliest register, ``u_spine.reset_east_n``, took an early copy of the east
+edge's branch root, and the top's branches drifted from the tiles at FF. In the trial cluster-route-3 the top's
+branches were rebuilt in SLVT, after which the west end and the spine centre reached their registers within 7 ps
+of the tiles' at SS and within 24 ps at FF on the flow's estimate. The early register was then moved into the east
+edge's region. No flat timing of the trial is recorded, so the skew as built stands at the figures above. The
+rebuilt tile's tree came to 184.5 ps of mean insertion at SS before routing (tile-cts-2).
+
+Port budgets
+------------
+
+Every budget is held at SS, TT and FF, with 5% OCV on cell and net delays each way, 10% on the SRAM's single
+Liberty view, 35 ps of setup uncertainty and 8 ps of hold uncertainty, on extracted parasitics. Inputs are driven
+by a ``BUFx4_ASAP7_75t_L`` and outputs load 10 fF. Every port has a minimum delay of 0 from the mean arrival.
+An input may therefore change at the edge itself, and every output changes no earlier than the edge.
+
+==================================== ========== ================= ==============================================
+ports                                direction  budget            meaning
+==================================== ========== ================= ==============================================
+``op_t{T}_valid``, ``op_t{T}_word``  in         530 ps            the neighbour's data arrives at the pin at
+                                                                  most 530 ps after the edge, on the clock of
+                                                                  tile T's column
+``mem_req_*``, ``mem_rd_value``      in         470 ps            as above, on the west end's clock
+``res_out``                          out        590 ps            the next cluster's share of the period, so
+                                                                  the cluster drives the pins within 551 ps of
+                                                                  the edge (1,176 less 590 and 35)
+``ring_in``, ``ring_shift``,         in, out    40% of the ring   4 ns at 10 ns, 2 ns on phase 0 in shift
+``ring_update``, ``ring_out``                   period
+``scan_in``, ``scan_out``            in, out    40% of the period 470 ps on ``clk_core`` in func and capture,
+                                                                  2 ns on the 5 ns phase in shift
+``rst_core_n``, ``rst_ring_n``       in         one period        asynchronous, the path from the pin bounded
+                                                                  by one period of the reset's own clock
+==================================== ========== ================= ==============================================
+
+In cluster-signoff-1 every budget is met in func and capture at every corner, and the worst setup slack is
++47.8 ps, from tile s3 to ``scan_out[14]``. In shift the operation inputs of column 2 miss hold by up to 311 ps at
+SS, because phase 2 clocks no register of the top and the budget then counts from the tiles' clock pins rather
+than from the registers behind them. The flat timing, which sees those registers, finds no hold miss on an
+operation input in shift. ``ring_out`` misses output hold in shift by 1.7 ps at FF.
 
 Neighbours
 ----------
@@ -23,34 +148,202 @@ Neighbours
 ================================ ===================================================================================
 neighbour                        what it must do
 ================================ ===================================================================================
-instruction store (north, south) drive ``op_t{T}_*`` 530 ps after the edge at most; drive nothing before the fifth core
-                                 edge after ``rst_core_n`` rises (earlier operations are ignored)
+instruction store (north, south) drive ``op_t{T}_*`` within 530 ps of the edge and send no operation before the fifth
+                                 core edge after ``rst_core_n`` rises (earlier operations are ignored)
 memory partition (west)          return the value plane of a read on ``mem_rd_value`` exactly two edges after the
-                                 request; send no request to a bank at the edge after a masked write to it (such a
-                                 request is ignored); send no request before edge 261 after ``rst_core_n`` rises, while
-                                 the X plane is filled
-next cluster (east)              take ``res_out`` 590 ps after the edge at the latest
-ring controller                  load 1696 bits, then raise ``ring_update``; keep ``ring_shift`` low at the ring edge
-                                 that samples ``ring_update`` high and at the next one; keep ``ring_update`` low while
-                                 ``rst_ring_n`` is low
-reset controller                 hold ``rst_core_n`` low for at least 8 core cycles and ``rst_ring_n`` for at least 4
-                                 ring cycles; release each at least 100 ps away from an edge of its clock
-tester                           shift with ``scan_en`` and ``test_mode`` high, one ``clk_scan`` pulse per phase; the
-                                 first pulse of every shift is phase 0
+                                 request, send no request to a bank at the edge after a masked write to it (such a
+                                 request is ignored), and send no request before edge 261 after ``rst_core_n``
+                                 rises, while the X plane is filled
+next cluster (east)              capture ``res_out`` within the 590 ps that the cluster leaves it
+ring controller                  load 1696 bits, then raise ``ring_update``, keep ``ring_shift`` low at the ring edge
+                                 that samples ``ring_update`` high and at the next one, and keep ``ring_update`` low
+                                 while ``rst_ring_n`` is low
+reset controller                 as given under Resets
+tester                           as given under Scan
 ================================ ===================================================================================
 
-Hand-off
---------
+Resets
+------
 
-The hand-off views of each level are written by ``make``: GDS, abstract LEF, Liberty for SS, TT and FF (each written
-in an OpenROAD session of its own, from constraints without a driving cell on the clocks), the final netlist,
-SPEF, the constraints of each mode and the scan chain definitions. The tile's views in the current runs come from
-its placed database, before a clock tree, so their clock arrivals are estimates; the run records say which views
-each figure rests on.
+Both resets are asynchronous and active low. Each is synchronized at the west end in its own clock domain, and
+the synchronizers are bypassed in test mode, where the tester holds the reset pins static while capture clocks
+run. Edges are counted from the first edge of the clock after the pin rises, as edge 1. The specification's
+Resets section gives what each reset clears.
+
+================ ==================== ================================= =========================================
+reset            minimum low          release                           first edge at which the port is taken
+================ ==================== ================================= =========================================
+``rst_core_n``   8 ``clk_core``       at least 100 ps away from an edge operations at edge 5, memory requests at
+                 cycles               of ``clk_core``                   edge 261
+``rst_ring_n``   4 ``clk_ring``       at least 100 ps away from an edge ``ring_in``, ``ring_shift`` and
+                 cycles               of ``clk_ring``                   ``ring_update`` at edge 3
+================ ==================== ================================= =========================================
+
+``res_out`` shows X on all 32 nets from the third edge after ``rst_core_n`` falls until the first results arrive.
+
+Scan
+----
+
+The cluster has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``. Shift runs with ``scan_en`` and
+``test_mode`` high, and capture with ``scan_en`` low and ``test_mode`` high, on ``clk_core`` and ``clk_ring`` at
+their periods. Both pins change only while ``clk_core``, ``clk_ring`` and ``clk_scan`` are parked low.
+
+In shift, ``clk_scan`` runs at 1.25 ns (800 MHz) and the cluster divides it into four phases of 5 ns. The clock
+pulses of one shift are phases 0, 1, 2 and 3 in this order, and pulse p clocks the chains of tile column p, so
+every chain moves one bit for every four pulses. The first pulse of every shift is phase 0, as the phase counter
+is cleared while ``scan_en`` is low, so a shift that stops early must be completed or the counter cleared by a
+mode change. A chain of 1,332 flops is loaded in 5,328 pulses, 6.66 us. The SRAMs are not scanned, and their
+clocks are stopped in shift.
+
+The chain table lists every chain and every cell of it in order, with the shift protocol in its ``protocol``
+records and the format of each record in its header. It is written by ``scripts/scan_table.py`` from the flow's
+chain definition, with a ScanDEF of the same order, and the scan flush on the hand-off netlists must find the
+table's chains before it simulates them. In ``build/handoff`` after ``make handoff``:
+
+============================================== ===============================================================
+file                                           content
+============================================== ===============================================================
+``xec_cluster/scan/xec_cluster_chains.txt``    the cluster's chain table, tile segments opened into their cells
+``xec_cluster/scan/xec_cluster_scan.def``      the cluster's ScanDEF, each tile segment as the tile instance
+                                               with its chain's length
+``xec_tile/scan/xec_tile_chains.txt``          the tile's chain table, clocked by its column's phase
+``xec_tile/scan/xec_tile_scan.def``            the tile's ScanDEF
+``LEVEL/scan/scan_chains.json``                the flow's chain definition, traced from the final database
+============================================== ===============================================================
+
+The chains as handed off in handoff-1:
+
+============ ========== ======= ======= ======== ==================================================================
+chains       phase      flops   lockups output   content
+============ ========== ======= ======= ======== ==================================================================
+4c, 4c+1,    c (0 to 3) 1,332   0       true     chain j of ``u_tile_n{c}``, then chain j of ``u_tile_s{c}``
+4c+2
+4c+3         c          1,330   2       true     chain 3 of both tiles of column c, each ending in its ring
+                                                 segment behind a lockup latch
+16           0          294     1       true     the west end's registers, its ring registers behind a lockup latch
+17           1          108     0       true     the spine centre's registers
+18           3          65      0       inverted the east edge's registers
+============ ========== ======= ======= ======== ==================================================================
+
+The cluster holds 21,780 scan cells, nine of them lockup latches, and the tile 2,664 in four chains of 666, 666,
+666 and 665 flops (handoff-1). The scan flush passes through all 19 chains with 177,863 bits checked and no miss,
+the mode changes with every clock parked included (cluster-signoff-1, repeated on the hand-off netlists in
+handoff-1). No test tool has read the chain tables or the ScanDEF, which gives lockup latches ``BITS 0``.
 
 Power
 -----
 
-The cluster is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard from (25, 25) um. Of the 3% static drop
-allowed at 1.25 times the peak workload, the cluster's grid takes 2.0% from the bumps and each tile 0.4% from its M6
-pins, which is 2.4% at the workload's own power. M8 and M9 carry power only.
+The cluster is fed from 27 bumps of 16 um on a 50 um grid, VDD and VSS in a checkerboard. The bump at
+(25 + 50i, 25 + 50j) um, i from 0 to 8 and j from 0 to 2, is VDD where i + j is even and VSS where it is odd,
+which gives 14 VDD and 13 VSS bumps. Each bump is modelled as 12 to 24 source points on the M9 straps of its
+net under the pad. The bump map, ``signoff/xec_cluster.bumps.toml``, is written by ``scripts/bumps.py`` from the
+power grid, and was written again for the grid of cluster-route-3. The abstract of handoff-1 gives VDD and VSS as
+shapes on M1, M2, M6 and M8 and holds M9 as an obstruction, so the bumps are placed from the bump map rather than
+from the abstract's pins.
+
+Currents at SS (0.63 V) follow from the power of the runs:
+
+================================================ ========== ============== ====================================
+load                                             power      current a rail run
+================================================ ========== ============== ====================================
+cluster, sustained workload                      97.6 mW    155 mA         cluster-signoff-1
+cluster, 1.25 times the workload                 122.0 mW   194 mA         cluster-signoff-1, scaled
+cluster, shift, every flop on its 200 MHz phase  41.82 mW   66 mA          handoff-1 (``make ir-shift``)
+each tile, sustained workload                    9.69 mW    15.4 mA        tile-signoff-1
+each SRAM                                        3 mW       4.8 mA         the power set in sign-off
+================================================ ========== ============== ====================================
+
+At the workload the VDD bumps carry 11.1 mA each on average and the VSS bumps 11.9 mA, and 13.8 and 14.9 mA at
+1.25 times the workload. No run reports the current of each bump.
+
+The static drop allowed at 1.25 times the workload is 3%. As the drop of a linear grid scales with the current,
+that is 2.4% at the workload's own power, shared as 0.4% in each tile from its M6 pins and 2.0% in the cluster's
+grid from the bumps to the tiles' pins. The two add at every tile.
+
+===================================== ============ ============ ===============================================
+level and rail                        share        measured     run
+===================================== ============ ============ ===============================================
+tile, VDD                             0.4%         0.406%       tile-signoff-1
+tile, VSS                             0.4%         0.468%       tile-signoff-1
+cluster, VDD                          2.0%         2.03%        cluster-signoff-1
+cluster, VSS                          2.0%         3.17%        cluster-signoff-1
+cluster, VDD, rebuilt grid            2.0%         1.29%        cluster-route-3 (trial, tile of tile-route-1)
+cluster, VSS, rebuilt grid            2.0%         1.27%        cluster-route-3 (trial, tile of tile-route-1)
+cluster, shift, worst rail            2.0%         1.037%       handoff-1 (``make ir-shift``)
+===================================== ============ ============ ===============================================
+
+On the grids of tile-signoff-1 and cluster-signoff-1 the tile's own drop added to the top's at each tile reaches
+3.110% at 1.25 times the workload (tile s2, VSS), and five of the sixteen sums exceed 3% (handoff-1). On the
+rebuilt grid of cluster-route-3 the worst drops of the two levels add to 1.74% on VSS at the workload and 2.17%
+at 1.25 times it, which bounds every tile's sum, but the sums were not measured there. The tile's grid now runs
+its straps from edge to edge, and its drop on that grid is not yet measured.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels and then collects the hand-off in ``build/handoff``. Its steps
+(``handoff-views``, ``handoff-scan``, ``handoff-ir``, ``handoff-check``, ``handoff-readme``) read the final
+databases, views and sign-off results as they stand, and a missing input fails its step. The folder holds a
+README written by ``scripts/handoff_readme.py`` and a MANIFEST with the sha256 of every file.
+
+=================================== ===================================================================================
+path                                content
+=================================== ===================================================================================
+``LEVEL/final.gds``                 layout, the tile's GDS in each of the cluster's eight instances
+``LEVEL/LEVEL.lef``                 abstract with the outline, pins and blocked layers
+``LEVEL/LEVEL_SS.lib``, ``_TT``,    timing views, each written in an OpenROAD session of its own, clocks driven ideally
+``_FF``
+``LEVEL/final.v``                   final netlist with scan chains and clock trees
+``LEVEL/final.spef``                extracted parasitics, one file for every corner, as the kit has one set of rules
+``constraints/LEVEL/``              the SDC of func, shift and capture, with the common file that each sources
+``LEVEL/scan/``                     chain table, ScanDEF and chain definition (see Scan)
+``LEVEL/ir/``                       worst drop of each rail in func at 1.0 and 1.25 times the workload and in shift,
+                                    maps of each, and at the cluster each tile's sum against 3%
+``check/``                          the read-back of every view and the runs on bad inputs that it must fail
+=================================== ===================================================================================
+
+LEVEL is ``xec_tile`` or ``xec_cluster``. The constraints are read with ``build/handoff`` as the working folder.
+They source ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which is not part of
+the hand-off. The parasitics must be read first and ``::clock_tree_built`` set to 1 before ``read_sdc``, so that
+the budgets count from the propagated mean arrival as they do at sign-off.
+
+In handoff-1 the steps ran on copies of the databases of tile-signoff-1 and cluster-signoff-1. All 20 read-back
+sessions passed, and their slack equals sign-off's but for the tile's shift hold, which reads +9.7 ps because
+OpenSTA leaves the gated registers untimed there. ``make handoff`` itself, which rebuilds both levels first, was
+not run. The Liberty views give VDD and VSS as plain input pins, the SPEF leaves 225 drivers of the tile and 39 of
+the cluster without parasitics, and the modes were read at SS and FF but not at TT.
+
+Open items
+----------
+
+Every miss of sign-off or of the project's own checks stands in ``signoff/pending`` with its figure:
+
+====================== ============================================================ ====================================
+item                   figure                                                       run
+====================== ============================================================ ====================================
+tile electrical        92 pins at 200 to 212 ps of slew against 200 ps at SS        tile-route-1
+tile ir                0.468% on VSS and 0.406% on VDD against 0.4%                 tile-signoff-1
+tile slack             ``scan_out[3]`` misses output hold in shift by 12.9 ps at FF tile-route-1
+cluster routing        782 router markers, 696 at the north end of the memory       cluster-route-2
+                       channel
+cluster drc            95 markers in 7 rules, all at the north end of the memory    cluster-signoff-1
+                       channel
+cluster lvs            60 shorts traced in the GDS, from the router markers         cluster-signoff-1
+cluster electrical     2 pins at 204 and 208 ps of slew in the memory channel       cluster-signoff-1
+cluster slack          column 2's operation inputs miss hold in shift by up to      cluster-signoff-1
+                       311 ps at SS, ``ring_out`` output hold -1.7 ps at FF
+cluster clocks         ``u_spine.reset_east_n`` 131 ps before the port registers'   cluster-signoff-1
+                       mean at SS (59 ps allowed), 8 memory-unit clock pins at
+                       70 ps of slew at TT (60 ps allowed)
+cluster ir             3.17% on VSS and 2.03% on VDD against 2.0%                   cluster-signoff-1
+clock skew             180.7 ps at SS and 121.2 ps at FF against 100 ps             cluster-signoff-1, flat timing
+utilization            the routed tile fills 58.2% of its core against 52%          tile-signoff-1
+flat hold              -79.6 ps at SS in shift on the ``ring_update``               cluster-signoff-1, flat timing
+                       synchronizer's D pin, up to -2.6 ps on two memory inputs
+====================== ============================================================ ====================================
+
+The trial cluster-route-3, on the tile of tile-route-1, routed the cluster with no marker and passed sign-off's
+routing, drc, lvs and electrical checks, and read 1.29% and 1.27% of drop on the rebuilt grid. The floorplan
+has since moved ``u_spine.reset_east_n`` into the east edge's region. The trial was not given a full sign-off run,
+so the items above stand until the rebuilt levels are signed off. The shift-mode hold exception on the
+``ring_update`` synchronizer is now proved on the cluster netlist, and no recorded flat timing has read it yet.
