@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5. Each finding
+the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5, and the layout
+runs added cases L1 to L4, which changed the floorplan, the clock structure or the grid. Each finding
 below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The state column says whether that test or run exists and what it showed.
 
@@ -134,3 +135,35 @@ it. The state column says whether that test or run exists and what it showed.
      - The ring segments have no reset and hold their data through it; only the ring's port registers reset.
      - Testbench runs ``reset_ring`` and ``reset_transfer``: ring and core resets at every phase of the
        ring-to-core transfer; both pass.
+   * - L1
+     - After the first clock tree the legalizer packed the memory unit's cells from the middle of its channel into
+       its two ends, up to 35 um, because new cells had joined its placement group. The ends held cells on 80 to
+       100% of their area and the router could not finish there (782 markers after 12 passes).
+     - high
+     - The placement regions steer global placement alone and are removed before the clock tree.
+     - cluster-route-3: the channel's ends at 0 to 25% and its middle at about 60%; detailed route clean in 5
+       passes; sign-off's routing, drc and lvs pass.
+   * - L2
+     - The top's register branches, balanced to the tiles' registers at SS with LVT delay cells and trees, reached
+       their registers 40 ps before the tiles' registers at FF, where cells speed up more than the tile's SLVT
+       tree and the trunk's wires. The sram clock pins stood 85 ps early.
+     - medium
+     - The top's register trees and delay cells are SLVT, the branches aim at the midpoint of the tile view's
+       earliest and latest register, and the sram clock pins are delayed to the same target.
+     - Arrivals one corner a session (cluster-route-3): the west end 24 ps and the spine 4 ps before the tiles'
+       registers at FF; flat timing for skew at SS and FF.
+   * - L3
+     - In shift the west end's registers share phase 0 with column 0's tiles, but phase 0 reached the west end
+       back from column 0's tap, 80 ps after the tiles' registers, and the memory inputs missed hold in shift by
+       up to 49 ps in the flat timing.
+     - medium
+     - Phase 0 leaves its trunk for the west end at the trunk's start, and the earlier branch is delayed to the
+       other. Phases stay balanced only within their column.
+     - cluster-route-3's tree: 594.9 ps against 596.2 ps in shift; flat timing in shift at SS and FF.
+   * - L4
+     - The top's drop reached 3.17% on VSS among the packed cells of the memory channel and 2.03% on VDD at tile
+       s1's pins, over the top's 2.0% share of the 2.4% left at the workload's power.
+     - medium
+     - M8 and M9 straps 2 um wide (the layers' widest) at a 5.2 um pitch over the whole cluster, M7 straps at
+       5.4 um, and the channel's cells spread (L1).
+     - Sign-off ir at the cluster: 1.27% on VSS and 1.29% on VDD (cluster-route-3).
