@@ -26,7 +26,7 @@ cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout
 
 # tile views
 # The cluster is built on the routed tile's views (tile-views). CI stops before the tile is routed, so
-# it synthesizes the cluster on early views written from the placed tile, with
+# it synthesizes the cluster on early views written from the placed and stitched tile, with
 # TILE_VIEWS=$(TILE)/early_views: an abstract that blocks the tile's layers over its whole core and
 # one Liberty model for each corner, each corner in a session of its own.
 TILE_VIEWS ?= $(TILE)/views
@@ -35,7 +35,7 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib
 $(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib $(TILE_VIEWS)/xec_tile_TT.lib $(TILE_VIEWS)/xec_tile_FF.lib: \
   $(TILE_VIEWS).done ;
 
-$(TILE)/early_views.stamp: $(TILE)/placed.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+$(TILE)/early_views.stamp: $(TILE)/scan.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/early_views.done: $(TILE)/early_views.stamp
