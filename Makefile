@@ -31,8 +31,9 @@ TILE_JSON := designs/xec_tile.json
 TILE_RTL := $(if $(wildcard $(TILE_JSON)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON)),rtl/xec_pkg.sv $(filter-out rtl/xec_pkg.sv,$(sort $(wildcard rtl/xec_*.sv))))
 TILE_FLOW := flow/xec_tile/setup.tcl $(wildcard flow/lib/*.tcl)
 TILE_SDC := $(wildcard constraints/xec_tile/*.sdc)
-# the flow reads the functional SDC alone
+# The flow reads the functional SDC, and the clock tree and global route stages add a hold pass in shift.
 TILE_FLOW_SDC := constraints/xec_tile/func.sdc constraints/xec_tile/tile.sdc
+TILE_SHIFT_SDC := constraints/xec_tile/shift.sdc
 TILE_ABC_DELAY_PS := 1100
 
 tile-synth: $(TILE)/synth.v
@@ -78,17 +79,22 @@ $(TILE)/scan.stamp: $(TILE)/placed.odb flow/xec_tile/scan.tcl $(TILE_FLOW) $(TIL
 $(TILE)/scan.odb: $(TILE)/scan.stamp
 	$(call run,BUILD=$(TILE) $(OPENROAD) -no_splash -exit flow/xec_tile/scan.tcl,$(TILE)/scan.log)
 
-$(TILE)/cts.stamp: $(TILE)/scan.odb flow/xec_tile/clock.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+# the functional repair, then a hold pass in shift
+$(TILE)/cts.stamp: $(TILE)/scan.odb flow/xec_tile/clock.tcl flow/xec_tile/shift_hold.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) \
+  $(TILE_SHIFT_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call run,BUILD=$(TILE) $(OPENROAD) -no_splash -exit flow/xec_tile/clock.tcl,$(TILE)/cts.log)
+	$(call run,BUILD=$(TILE) STAGE=cts $(OPENROAD) -no_splash -exit flow/xec_tile/shift_hold.tcl,$(TILE)/cts_shift.log)
 
-$(TILE)/grt.stamp: $(TILE)/cts.odb flow/xec_tile/global_route.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+$(TILE)/grt.stamp: $(TILE)/cts.odb flow/xec_tile/global_route.tcl flow/xec_tile/shift_hold.tcl $(TILE_FLOW) \
+  $(TILE_FLOW_SDC) $(TILE_SHIFT_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/grt.odb: $(TILE)/grt.stamp
 	$(call run,BUILD=$(TILE) $(OPENROAD) -no_splash -exit flow/xec_tile/global_route.tcl,$(TILE)/grt.log)
+	$(call run,BUILD=$(TILE) STAGE=grt $(OPENROAD) -no_splash -exit flow/xec_tile/shift_hold.tcl,$(TILE)/grt_shift.log)
 
 $(TILE)/route.stamp: $(TILE)/grt.odb flow/xec_tile/route.tcl $(TILE_FLOW) FORCE
 	$(call stamp)

@@ -20,6 +20,8 @@ cluster-grt-2      xec_cluster  global route +32.1     0         +3.4         0 
 cluster-route-2    xec_cluster  routed       +14.2     0         +2.3         0         782 (13th)   66,941
 cluster-signoff-1  xec_cluster  sign-off     +47.8     0         +2.3 (-311)  0         782          66,941
 cluster-route-3    xec_cluster  routed       +40.0     0         +0.8 (-295)  0         0            66,941
+tile-cts-2         xec_tile     clock tree   +170.8    0         +2.7 (+3.0)  n/a       not routed   6,981
+tile-route-2       xec_tile     routed       +120.4    0         -1.5 (-1.5)  0         0 (10th)     6,981
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -31,4 +33,7 @@ the memory channel and rebuilt the grid and the top's clock branches; its slack 
 figures of cluster-grt-1 rest on views of the placed tile and are not a measurement; from cluster-cts-2 on, the
 cluster is built on the routed tile's views. The row cluster-grt-2 gives the router's count after the tenth pass
 of a run on that global route that was stopped there. The slack of cluster-route-2 is the flow's own report on the
-extracted parasitics; that of cluster-signoff-1 is sign-off's, with the flat timing's FF hold.
+extracted parasitics; that of cluster-signoff-1 is sign-off's, with the flat timing's FF hold. ``tile-cts-2.rst``
+records the study of the tile's clock tree, and ``tile-route-2.rst`` the tile rebuilt on it with a larger core and
+edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its hold in brackets is shift mode. The
+cluster has not been rebuilt on the views of tile-route-2.

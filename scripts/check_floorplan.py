@@ -105,13 +105,28 @@ def check_utilization(block, settings, target, report):
     used = sum(inst_area(block, inst) for inst in block.getInsts())
     utilization = used / core_area if core_area else 0.0
     problems = []
-    if abs(utilization - target["utilization"]) > target["utilization_tolerance"]:
-        problems.append(f"placed utilization {100 * utilization:.1f}% against {100 * target['utilization']:.0f}%")
     if abs(float(settings.get("utilization", "nan")) - target["utilization"]) > 1e-6:
         problems.append(f"flow setting utilization {settings.get('utilization')} against {target['utilization']}")
+
+    # A routed database is held to the target itself. Before routing, the clock tree, hold buffers and repair
+    # on routed wires are still to come, and the placed cells are held to the share of the core that the
+    # flow's growth settings leave them.
+    expected = target["utilization"]
+    stage = "routed"
+    if not any(net.getWire() is not None for net in block.getNets()):
+        stage = "before routing"
+        try:
+            placement = float(settings["placement_growth"])
+            routed = float(settings["routed_growth"])
+            expected *= (1 + placement) / (1 + routed)
+        except (KeyError, ValueError):
+            problems.append("flow settings placement_growth and routed_growth are missing or not numbers")
+    if abs(utilization - expected) > target["utilization_tolerance"]:
+        problems.append(f"placed utilization {100 * utilization:.1f}% against {100 * expected:.1f}% {stage}")
     cells = sum(1 for inst in block.getInsts() if inst.getMaster().getType() != "CORE_WELLTAP")
     report.item("utilization", problems,
-                f"{100 * utilization:.1f}% of {core_area:.0f} um2 ({used:.0f} um2, {cells} cells besides taps)")
+                f"{100 * utilization:.1f}% of {core_area:.0f} um2 ({used:.0f} um2, {cells} cells besides taps), "
+                f"{100 * expected:.1f}% planned {stage}")
 
 
 def check_outline(block, settings, target, report):

@@ -6,7 +6,11 @@ set ring_clock clk_scan_ph
 set scan_clock clk_scan_ph
 
 # shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
+# The flow's hold pass leaves scan_en free, because OpenSTA passes no clock edge through a clock gate whose SE
+# is held at 1 and would leave the gated registers untimed. Free, it times the D and SI paths alike.
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ring segment to configuration registers
 # With scan_en high every scan flop captures SI, so the configuration registers do not take their D in

@@ -10,7 +10,7 @@ read_constraints $flow_sdc
 source flow/scan_swap.tcl
 
 # core size
-# The core holds the scan netlist's cells, as placement and repair leave them, at the planned utilization,
+# The core holds the scan netlist's cells, as the routed tile will have them, at the planned utilization,
 # and is a 3:2 landscape rectangle of whole row pairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,14 +46,14 @@ foreach bterm [$block getBTerms] {
 set placed_area [expr {$cell_area + $buffered_ports * $port_buffer_area}]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area [expr {$placed_area * (1 + $placement_growth) / $utilization}]
+set core_area [expr {$placed_area * (1 + $routed_growth) / $utilization}]
 for {set pass 0} {$pass < 2} {incr pass} {
   set row_pairs [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
   set core_height [expr {2 * $row_pairs * $row_height}]
   set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
   # taps: two end caps a row, one tap every tap distance in alternate rows
   set taps [expr {2 * $row_pairs * (2 + 0.5 * ceil($core_width / $tap_distance))}]
-  set core_area [expr {($placed_area * (1 + $placement_growth) + $taps * $tap_area) / $utilization}]
+  set core_area [expr {($placed_area * (1 + $routed_growth) + $taps * $tap_area) / $utilization}]
 }
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
@@ -62,6 +62,9 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 utl::info FLW 30 [format "cell area %.1f um2 with port buffers, core %.3f x %.3f um" $placed_area $core_width $core_height]
+utl::info FLW 32 [format "planned utilization %.1f%% placed, %.1f%% routed" \
+  [expr {100 * ($placed_area * (1 + $placement_growth) + $taps * $tap_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($placed_area * (1 + $routed_growth) + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 # lane slices
 # Each lane is a vertical slice of the core above a strip along the spine edge. The strip holds the

@@ -19,13 +19,15 @@ report_tns -digits 1 >> $build/grt_slack_before_repair.txt
 
 # repair on routed wires
 # The nets that repair changes are routed again, and some take detours that break the slew limit or
-# hold anew, so repair goes round until both are clean.
+# hold anew, so repair goes round until both are clean. Slew is repaired to routed_slew_margin below the
+# limit, because extraction reads higher than the global-route estimate, and the count below is against the
+# limit itself, so a second round always runs to bring the rerouted nets back under the margin.
 for {set round 1} {$round <= 6} {incr round} {
   set violations [sta::max_slew_violation_count]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 60 [format "repair round %d: %d pins over the slew limit, hold %.1f ps" $round $violations $hold]
-  if {$round > 1 && $violations == 0 && $hold >= 0} break
-  repair_design -slew_margin 10 -cap_margin 10
+  if {$round > 2 && $violations == 0 && $hold >= 0} break
+  repair_design -slew_margin $routed_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   repair_timing -hold -hold_margin $hold_margin

@@ -22,9 +22,13 @@ set flow_sdc constraints/xec_tile/func.sdc
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.5
-# Placement removes about 1% of the scan netlist's cell area net: timing-driven placement takes out more
-# synthesis buffers than repair puts in (17,107 placed cells from 17,753 at 12 lanes).
-set placement_growth -0.01
+# Placement, repair and stitching add 2.0% to the scan netlist's cell area with port buffers (3,116.9 um2 to
+# 3,178 um2 placed and stitched, taps aside, at 16 lanes).
+set placement_growth 0.02
+# The core is sized for the routed tile. In tile-route-1 the scan netlist's 3,116.9 um2 with port buffers grew
+# to 3,462.1 um2 routed, taps aside (+11.1%), of which 113.3 um2 were the 646 cells of the clock tree. The
+# tree of tile-cts-2 takes 372 BUFx12 (86.7 um2) and ICGx4 gates (2.0 um2 over ICGx2), 0.8% less.
+set routed_growth 0.103
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27
@@ -35,6 +39,7 @@ set lane_pattern {^g_lane\\?\[(\d+)\\?\]\.u_lane\.}
 
 # power grid
 set rail_width 0.018
+# largest strap pitch; pdn.tcl spaces the pairs evenly from edge to edge
 set strap_pitch 5.4
 
 # placement
@@ -53,13 +58,19 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set repair_corners {SS FF}
 set clock_wire_layer M5
 # With LVT buffers and the RTL's ICGx1 the tree came to 243 ps of mean insertion at SS, against a budget
-# of 200. SLVT buffers and gates give 200 ps, for about 500 SLVT cells.
+# of 200. SLVT buffers and gates are used.
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_gate_cell ICGx2_ASAP7_75t_SL
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+# Nets that get a tree. Every other gated net (clk_op of 32 registers, clk_ex of 2) is driven by its ICGx4
+# alone, so that its registers see one gate delay below the core tree.
+set clock_tree_nets {clk_core clk_ring u_config.clk_copy u_ring_segment.clk_shift u_load_port.clk_load *.clk_state *.clk_rd}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
 set hold_margin 3
+# Extracted slews came out up to 1.31 times the global-route estimate on the same pins in tile-route-1
+# (1.20 at the 99th percentile), so repair on routed wires aims 24% below the limit.
+set routed_slew_margin 24
 
 # routing
 set signal_layers M2-M6
