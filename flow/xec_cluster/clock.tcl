@@ -13,18 +13,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
-# placement regions
-# The regions steer global placement alone. Once a new cell joins a group, the legalizer packs the whole
-# group again: after the first tree the memory unit's cells moved up to 35 um from the channel's middle to
-# its ends, which then held every cell that the router failed on. From here on cells move only locally.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # clock wires
 # The platform estimates clock wires at 51 ohm/um. The trunks lie on M5 and M6, and M5 has 19 ohm/um, so the
 # buffers are spaced for M5.

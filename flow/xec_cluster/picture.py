@@ -1,7 +1,7 @@
 """Usage: openroad -python -exit flow/xec_cluster/picture.py CLUSTER.odb OUT.png [TILE.odb]
 
-With the tile's database, each tile instance shows the tile's own cells, and every cell takes the colour of its
-unit rather than of its placement region, since the regions are gone once the clock tree is built."""
+Once placement has removed the regions, every cell takes the colour of its unit, and with the tile's database
+each tile instance shows the tile's own cells."""
 
 import struct
 import sys
@@ -132,8 +132,8 @@ def main():
             box = inst.getBBox()
             colour = SRAM if inst.getMaster().getName().startswith("fakeram") else TILE
             canvas.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour, OUTLINE)
-    by_unit = len(sys.argv) > 3
-    if by_unit:
+    by_unit = not list(block.getRegions())
+    if len(sys.argv) > 3:
         tile_height, cells = tile_cells(sys.argv[3])
         for inst in insts:
             if inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("fakeram"):

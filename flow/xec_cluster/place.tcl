@@ -34,27 +34,37 @@ global_placement -timing_driven -density $place_density
 foreach net $test_nets {
   $net setDoNotTouch 0
 }
-join_regions $sram
+
+# placement regions
+# The regions steer global placement alone. Once new cells join a group, the legalizer packs the whole group
+# again: legalized with its regions, the memory unit moved up to 35 um from the channel's middle to its
+# ends, which then held every cell that the router failed on. They are removed here, so that legalization
+# moves cells only locally, and the cells that global placement left on a tile are first moved off it.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+move_off_tiles $tile
 
 # tie cells
 # One tie cell for each load, so that the tile straps and the tied scan outputs take no long tie nets.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-join_regions $sram
 
 # electrical repair
 estimate_parasitics -placement
 repair_design
-join_regions $sram
+move_off_tiles $tile
 global_connect
 
 # legal placement
-# Legalizing moves cells out of the macros and into the regions, so the nets are repaired again at
-# their legal places.
+# Legalizing moves cells out of the macros, so the nets are repaired again at their legal places.
 detailed_placement
 estimate_parasitics -placement
 repair_design
-join_regions $sram
+move_off_tiles $tile
 global_connect
 detailed_placement
 check_placement

@@ -113,54 +113,6 @@ proc port_drivers {bterms} {
   return [lsort -unique $found]
 }
 
-# Puts cells of no group that stand inside or within reach (um) of a region, or on one of the named
-# macros, into the nearest region's group. The legalizer keeps cells of no group out of every region, so
-# buffers that placement or repair leaves there, or on the srams and halos between the regions of the
-# west end, must join the nearest region.
-proc join_regions {macro_names {reach 2.0}} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend boxes [list $box [lindex [$region getGroups] 0]]
-    }
-  }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $macro_names} {
-      lappend macros [$inst getBBox]
-    }
-  }
-  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set joined {}
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set on_macro 0
-    foreach box $macros {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        set on_macro 1
-      }
-    }
-    set nearest ""
-    foreach entry $boxes {
-      lassign $entry box group
-      set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
-      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
-      set distance [expr {$dx + $dy}]
-      if {($distance <= $reach || $on_macro) && ($nearest eq "" || $distance < $nearest_distance)} {
-        set nearest $group
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest ne ""} {
-      $nearest addInst $inst
-      dict incr joined [[$nearest getRegion] getName]
-    }
-  }
-  utl::info FLW 42 "cells that joined a region: $joined"
-}
-
 # Puts the cells on the nets of the ports into a region's group.
 proc join_port_cells {region_name patterns} {
   set block [ord::get_db_block]

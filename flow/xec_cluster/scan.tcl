@@ -97,12 +97,10 @@ global_connect
 
 # legal placement and repair
 # The chains of the spine and the east edge run to their pins at the west end, and get buffered here.
-join_regions $sram
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 move_off_tiles $tile
-join_regions $sram
 global_connect
 detailed_placement
 check_placement
