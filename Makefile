@@ -186,13 +186,13 @@ shift-exception: $(SHIFT_PROOF_ODB) shift-exception-cluster
 	@echo "shift_exception_proof.py fails on an exception to the SI pins, as it must"
 
 # The cluster's proof follows the excepted paths behind the tile pins into the tile's database. CI lays out
-# no cluster, so it stitches one of its own on the stitched tile's early views; make signoff proves the final
+# no cluster, so it stitches one of its own on early views of the stitched tile; make signoff proves the final
 # databases.
 SHIFT_PROOF_CI := build/shift_proof
 SHIFT_PROOF_CLUSTER_ODB ?= $(SHIFT_PROOF_CI)/xec_cluster/scan.odb
 
-$(SHIFT_PROOF_CI)/xec_cluster/scan.odb: $(TILE)/early_views.done FORCE
-	$(MAKE) cluster-scan CLUSTER=$(SHIFT_PROOF_CI)/xec_cluster TILE_VIEWS=$(TILE)/early_views
+$(SHIFT_PROOF_CI)/xec_cluster/scan.odb: $(TILE)/stitched_views.done FORCE
+	$(MAKE) cluster-scan CLUSTER=$(SHIFT_PROOF_CI)/xec_cluster TILE_VIEWS=$(TILE)/stitched_views
 
 .PHONY: shift-exception-cluster
 shift-exception-cluster: $(SHIFT_PROOF_CLUSTER_ODB) $(SHIFT_PROOF_ODB)

@@ -26,7 +26,7 @@ cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout
 
 # tile views
 # The cluster is built on the routed tile's views (tile-views). CI stops before the tile is routed, so
-# it synthesizes the cluster on early views written from the placed and stitched tile, with
+# it synthesizes the cluster on early views written from the placed tile, with
 # TILE_VIEWS=$(TILE)/early_views: an abstract that blocks the tile's layers over its whole core and
 # one Liberty model for each corner, each corner in a session of its own.
 TILE_VIEWS ?= $(TILE)/views
@@ -35,15 +35,26 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib
 $(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib $(TILE_VIEWS)/xec_tile_TT.lib $(TILE_VIEWS)/xec_tile_FF.lib: \
   $(TILE_VIEWS).done ;
 
-$(TILE)/early_views.stamp: $(TILE)/scan.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+$(TILE)/early_views.stamp: $(TILE)/placed.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/early_views.done: $(TILE)/early_views.stamp
 	@mkdir -p $(TILE)/early_views
 	for corner in $(TILE_VIEW_CORNERS); do \
-	  $(call run,BUILD=$(TILE) VIEWS=$(TILE)/early_views VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_cluster/tile_views.tcl,$(TILE)/early_views/views_$$corner.log); \
+	  $(call run,BUILD=$(TILE) VIEWS=$(TILE)/early_views VIEW_SOURCE=placed VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_cluster/tile_views.tcl,$(TILE)/early_views/views_$$corner.log); \
 	done
 	sha256sum $(TILE)/early_views/xec_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/early_views/xec_tile_$(corner).lib) > $@
+
+# The same views of the stitched tile, whose scan outputs are driven, for a cluster that CI stitches.
+$(TILE)/stitched_views.stamp: $(TILE)/scan.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/stitched_views.done: $(TILE)/stitched_views.stamp
+	@mkdir -p $(TILE)/stitched_views
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  $(call run,BUILD=$(TILE) VIEWS=$(TILE)/stitched_views VIEW_SOURCE=scan VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_cluster/tile_views.tcl,$(TILE)/stitched_views/views_$$corner.log); \
+	done
+	sha256sum $(TILE)/stitched_views/xec_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/stitched_views/xec_tile_$(corner).lib) > $@
 
 # synthesis
 $(CLUSTER)/synth.stamp: $(CLUSTER_RTL) flow/synth.tcl flow/xec_cluster/synth.tcl $(TILE_VIEWS)/xec_tile_SS.lib FORCE

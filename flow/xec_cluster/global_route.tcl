@@ -29,7 +29,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 60 [format "repair round %d: %d pins over the slew limit, hold %.1f ps" $round $violations $hold]
   if {$round > 1 && $violations == 0 && $hold >= 0} break
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin $routed_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -verbose
   global_route -start_incremental

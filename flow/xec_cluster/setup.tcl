@@ -88,6 +88,10 @@ set hold_margin 3
 
 # routing
 set signal_layers M2-M7
+# Slew is repaired on global-route estimates to this margin (%) below the limit. With 20 the res_out
+# registers' inputs, 230 um from the spine stage, read 203 and 223 ps after extraction, 1.39 times the
+# estimate.
+set routed_slew_margin 35
 set clock_layers M4-M7
 set routing_adjustment 0.25
 # Fill comes in every flavour, so that each gap continues the implant of the cells beside it.

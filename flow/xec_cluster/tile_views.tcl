@@ -6,7 +6,7 @@ source flow/xec_tile/setup.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
 read_kit_liberty $platform $corner $flavours
-read_db $build/scan.odb
+read_db $build/$::env(VIEW_SOURCE).odb
 
 # timing model
 # The views are read without a driving cell on the clocks, because the model counts it into every arc.
@@ -18,7 +18,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # abstract
-# The stitched tile has no signal wires yet, so every routing layer of the tile is blocked over its whole
+# The placed tile has no signal wires yet, so every routing layer of the tile is blocked over its whole
 # core before the abstract is written. The cluster then routes over the tile on M7 only.
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
