@@ -22,12 +22,13 @@ cluster-signoff-1  xec_cluster  sign-off     +47.8     0         +2.3 (-311)  0 
 cluster-route-3    xec_cluster  routed       +40.0     0         +0.8 (-295)  0         0            66,941
 tile-cts-2         xec_tile     clock tree   +170.8    0         +2.7 (+3.0)  n/a       not routed   6,981
 tile-route-2       xec_tile     routed       +120.4    0         -1.5 (-1.5)  0         0 (10th)     6,981
+tile-eco-2         xec_tile     ECO, stopped n/a       n/a       n/a          n/a       562 (6th)    6,333
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
 ``cluster-grt-1.rst``, ``tile-route-1.rst`` and ``tile-signoff-1.rst`` (their slack is sign-off's; the hold in
 brackets is shift mode), ``tile-eco-1.rst`` (a repair on the routed tile, dropped after its detailed route
-broke), ``cluster-cts-2.rst`` (the cluster's clock trees on the routed tile's views), ``cluster-route-2.rst`` and
+broke) and ``tile-eco-2.rst`` (its cause, and a stage that routes only changed nets, stopped unconverged), ``cluster-cts-2.rst`` (the cluster's clock trees on the routed tile's views), ``cluster-route-2.rst`` and
 ``cluster-signoff-1.rst``, and ``cluster-route-3.rst`` (a trial on the views of tile-route-1 that cleared
 the memory channel and rebuilt the grid and the top's clock branches; its slack is sign-off's). The DRC count is the detailed router's, after the pass named. Hold is at FF. The
 figures of cluster-grt-1 rest on views of the placed tile and are not a measurement; from cluster-cts-2 on, the
