@@ -23,6 +23,7 @@ cluster-route-3    xec_cluster  routed       +40.0     0         +0.8 (-295)  0 
 tile-cts-2         xec_tile     clock tree   +170.8    0         +2.7 (+3.0)  n/a       not routed   6,981
 tile-route-2       xec_tile     routed       +120.4    0         -1.5 (-1.5)  0         0 (10th)     6,981
 tile-eco-2         xec_tile     ECO, stopped n/a       n/a       n/a          n/a       562 (6th)    6,333
+cluster-route-4    xec_cluster  sign-off     +43.5     0         +0.1 (-321)  0         0            72,826
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -36,5 +37,6 @@ cluster is built on the routed tile's views. The row cluster-grt-2 gives the rou
 of a run on that global route that was stopped there. The slack of cluster-route-2 is the flow's own report on the
 extracted parasitics; that of cluster-signoff-1 is sign-off's, with the flat timing's FF hold. ``tile-cts-2.rst``
 records the study of the tile's clock tree, and ``tile-route-2.rst`` the tile rebuilt on it with a larger core and
-edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its hold in brackets is shift mode. The
-cluster has not been rebuilt on the views of tile-route-2.
+edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its hold in brackets is shift mode.
+``cluster-route-4.rst`` records the cluster rebuilt on the views of tile-route-2, with its full sign-off run; its
+hold is the flat timing's at FF, and in brackets sign-off's in shift.
