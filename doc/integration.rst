@@ -7,43 +7,41 @@ its 32 bus nets east to the next cluster. It is clocked from the chip spine at i
 bumps over its whole area. Ports and their cycle-level behaviour are given in the interface document, and the
 functional rules in the specification.
 
-The design is not signed off. Both levels end SIGNOFF OPEN (tile-signoff-1, cluster-signoff-1), and every miss
-is on the pending list with its figure (see Open items). Each figure below names the run that measured it. The
-hand-off views of handoff-1 are those of tile-signoff-1 and cluster-signoff-1, that is the tile of tile-route-1
-and the cluster of cluster-route-2. The later trial cluster-route-3 changed the cluster's grid, clock branches
-and placement regions, and its figures are given where they replace older ones.
+The design is not signed off. Both levels end SIGNOFF OPEN, the tile in the full sign-off run of tile-route-2
+and the cluster, built on that tile, in that of cluster-route-4. Every miss is on the pending list with its
+figure (see Open items). Each figure below names the run that measured it. The hand-off handoff-2 is collected
+from these two runs, while handoff-1 held the earlier tile of tile-route-1 and cluster of cluster-route-2.
 
 Outline and pins
 ----------------
 
-The cluster of cluster-route-2 is 457.434 x 146.34 um, and the tile of tile-route-1 96.93 x 65.34 um. The tile's
-floorplan now sizes its core for the routed cells at 52%, as the specification's section Sizes and margins from
-the runs derives, so the rebuilt tile and the cluster around it grow. The figures above hold until the rebuilt
-levels are recorded. The outlines locked at RTL freeze are ceilings of 7,100 um2 for the tile and 74,000 um2 for
-the cluster.
+The cluster of cluster-route-4 is 476.55 x 152.82 um (72,826 um2), and the tile of tile-route-2 101.79 x
+68.58 um (6,981 um2). The tile's floorplan sizes its core for the routed cells at 52%, as the specification's
+section Sizes and margins from the runs derives. The outlines locked at RTL freeze are ceilings of 7,100 um2 for
+the tile and 74,000 um2 for the cluster.
 
 The tiles stand in two rows of four, the north row upright (R0) and the south row mirrored about the spine axis
 (MX), so that both rows face the spine with their spine edges. The SRAMs stand at the west end. The tiles route
 signals on M2 to M6 and the cluster on M2 to M7. M8 and M9 carry power only. The cluster's abstract blocks every
 layer over the whole outline, so the chip routes nothing across a cluster.
 
-Pins of the cluster, with positions from the abstract of handoff-1:
+Pins of the cluster, with positions from the abstract of cluster-route-4:
 
 =========================================== ======= ===== ==========================================================
 pins                                        edge    layer position
 =========================================== ======= ===== ==========================================================
 ``op_t0_*`` to ``op_t3_*``                  north   M5    each bit directly above the pin of tile ``n{T}`` it feeds,
-                                                          x 46.1 to 446.6 um
+                                                          x 46.1 to 465.7 um
 ``op_t4_*`` to ``op_t7_*``                  south   M5    each bit directly below the pin of tile ``s{T-4}`` it
-                                                          feeds, x 46.1 to 446.6 um
+                                                          feeds, x 46.1 to 465.7 um
 ``clk_core``, ``clk_scan``, ``clk_ring``,   south   M5    southwest corner, about 1.0 um apart from x 1.5 um, in
 ``rst_core_n``, ``rst_ring_n``                            this order
-``mem_req_*``, ``mem_rd_value``             west    M6    y 26.7 to 119.6 um, across the west SRAM column to the
+``mem_req_*``, ``mem_rd_value``             west    M6    y 30.0 to 122.8 um, across the west SRAM column to the
                                                           memory channel
-``ring_*``, ``scan_en``, ``test_mode``,     west    M4    north strip above the SRAMs, y 121.3 to 145.1 um
+``ring_*``, ``scan_en``, ``test_mode``,     west    M4    north strip above the SRAMs, y 124.6 to 151.5 um
 ``scan_in``, ``scan_out``
-``res_out``                                 east    M4    one tile height centred on the spine axis, y 41.0 to
-                                                          105.3 um
+``res_out``                                 east    M4    one tile height centred on the spine axis, y 42.6 to
+                                                          110.2 um
 =========================================== ======= ===== ==========================================================
 
 Pins of the tile, in its own upright orientation (the outer edge is north, the spine edge south):
@@ -76,7 +74,7 @@ The chip must deliver these clocks at the corner pins:
 clock          period                    at the pin
 ============== ========================= ===========================================================================
 ``clk_core``   1.176 ns (850 MHz at SS)  rising edge active, early enough that the cluster's registers, reached a
-                                         mean 526.0 ps later at SS and 357.5 ps later at FF (cluster-signoff-1,
+                                         mean 526.1 ps later at SS and 359.3 ps later at FF (cluster-route-4,
                                          flat timing), are clocked with the registers of the neighbouring partitions
 ``clk_ring``   10 ns or longer           asynchronous to ``clk_core``
 ``clk_scan``   1.25 ns in shift          parked low in func and capture
@@ -96,19 +94,21 @@ The insertion is budgeted at 595 ps from the corner pin, 395 ps in the top's tre
 =============================================== ============== ============== ==================================
 item                                            SS             FF             run
 =============================================== ============== ============== ==================================
-corner pin to the tiles' ``clk_core`` pins      310.2 to 321.1 215.5 to 221.4 cluster-route-2, extracted
+corner pin to the tiles' ``clk_core`` pins      325.4 to 339.2 224.0 to 233.7 cluster-route-4, extracted
                                                 ps             ps             parasitics
-tile pin to the tile's registers, mean          208.8 ps       136.3 ps       tile-route-1
-corner pin to every register, mean              526.0 ps       357.5 ps       cluster-signoff-1, flat timing
-spread over the 20,082 ``clk_core`` registers   180.7 ps       121.2 ps       cluster-signoff-1, flat timing
+tile pin to the tile's registers, mean          192.3 ps       127.6 ps       tile-route-2
+corner pin to every register, mean              526.1 ps       359.3 ps       cluster-route-4, flat timing
+spread over the 20,082 ``clk_core`` registers   94.9 ps        67.8 ps        cluster-route-4, flat timing
 =============================================== ============== ============== ==================================
 
-The spread misses its 100 ps. Its earliest register, ``u_spine.reset_east_n``, took an early copy of the east
-edge's branch root, and the top's branches drifted from the tiles at FF. In the trial cluster-route-3 the top's
-branches were rebuilt in SLVT, after which the west end and the spine centre reached their registers within 7 ps
-of the tiles' at SS and within 24 ps at FF on the flow's estimate. The early register was then moved into the east
-edge's region. No flat timing of the trial is recorded, so the skew as built stands at the figures above. The
-rebuilt tile's tree came to 184.5 ps of mean insertion at SS before routing (tile-cts-2).
+The spread meets its 100 ps in func and capture at SS and FF. The earliest registers are the result registers
+of lane 11 in tiles n0 and s0 (490.2 ps at SS), and the latest the configuration registers of tiles n1 and s1
+(585.0 ps). The top's 466 registers arrive at a mean 530.1 ps at SS, within the tiles' range.
+
+In shift, phase 0 spreads over 113.0 ps at SS against 100 ps (73.5 ps at FF), and the other three phases over
+78.6 ps (cluster-route-4, flat timing). The west end's ring branch is balanced to the tiles' ring registers in
+func, but takes phase 0 from the same net as the core branch in shift, so its registers arrive about 95 ps before
+the core branch's. The earliest of them is ``u_reset_ring.u_second`` at 471.8 ps.
 
 Port budgets
 ------------
@@ -136,11 +136,13 @@ ports                                direction  budget            meaning
                                                                   by one period of the reset's own clock
 ==================================== ========== ================= ==============================================
 
-In cluster-signoff-1 every budget is met in func and capture at every corner, and the worst setup slack is
-+47.8 ps, from tile s3 to ``scan_out[14]``. In shift the operation inputs of column 2 miss hold by up to 311 ps at
-SS, because phase 2 clocks no register of the top and the budget then counts from the tiles' clock pins rather
-than from the registers behind them. The flat timing, which sees those registers, finds no hold miss on an
-operation input in shift. ``ring_out`` misses output hold in shift by 1.7 ps at FF.
+In cluster-route-4 every budget is met in func and capture at every corner, and the worst setup slack is
++43.5 ps, from tile s3 to ``scan_out[15]``. In shift the 1,056 operation inputs and 4 scan inputs of column 2 miss
+hold by up to 320.7 ps at SS. Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the
+tiles' registers out of the mean, so the budget of those inputs has no reference register and is counted from the
+clock's source. The flat timing, which counts every budget from the registers' own mean arrival, meets hold in
+all four phases of shift, column 2's inputs included (+29.7 ps at SS, +4.5 ps at FF). No other port misses in
+shift.
 
 Neighbours
 ----------
@@ -211,7 +213,7 @@ file                                           content
 ``LEVEL/scan/scan_chains.json``                the flow's chain definition, traced from the final database
 ============================================== ===============================================================
 
-The chains as handed off in handoff-1:
+The chains as handed off in handoff-2, the same as in handoff-1:
 
 ============ ========== ======= ======= ======== ==================================================================
 chains       phase      flops   lockups output   content
@@ -226,35 +228,37 @@ chains       phase      flops   lockups output   content
 ============ ========== ======= ======= ======== ==================================================================
 
 The cluster holds 21,780 scan cells, nine of them lockup latches, and the tile 2,664 in four chains of 666, 666,
-666 and 665 flops (handoff-1). The scan flush passes through all 19 chains with 177,863 bits checked and no miss,
-the mode changes with every clock parked included (cluster-signoff-1, repeated on the hand-off netlists in
-handoff-1). No test tool has read the chain tables or the ScanDEF, which gives lockup latches ``BITS 0``.
+666 and 665 flops. The scan flush passes through all 19 chains with 177,863 bits checked and no miss, the mode
+changes with every clock parked included (cluster-route-4), and through the tile's four chains with 18,798 bits
+and no miss (tile-route-2). Both flushes were repeated on the hand-off netlists in handoff-2. No test tool has read the chain tables or the ScanDEF, which gives lockup latches
+``BITS 0``.
 
 Power
 -----
 
-The cluster is fed from 27 bumps of 16 um on a 50 um grid, VDD and VSS in a checkerboard. The bump at
-(25 + 50i, 25 + 50j) um, i from 0 to 8 and j from 0 to 2, is VDD where i + j is even and VSS where it is odd,
-which gives 14 VDD and 13 VSS bumps. Each bump is modelled as 12 to 24 source points on the M9 straps of its
-net under the pad. The bump map, ``signoff/xec_cluster.bumps.toml``, is written by ``scripts/bumps.py`` from the
-power grid, and was written again for the grid of cluster-route-3. The abstract of handoff-1 gives VDD and VSS as
-shapes on M1, M2, M6 and M8 and holds M9 as an obstruction, so the bumps are placed from the bump map rather than
-from the abstract's pins.
+The cluster is fed from 30 bumps of 16 um on a 50 um grid, VDD and VSS in a checkerboard. The bump at
+(25 + 50i, 25 + 50j) um, i from 0 to 9 and j from 0 to 2, is VDD where i + j is even and VSS where it is odd,
+which gives 15 VDD and 15 VSS bumps. Each bump is modelled as 6 to 24 source points on the M9 straps of its net
+under the pad, 266 for VDD and 260 for VSS. The bump map, ``signoff/xec_cluster.bumps.toml``, is written by
+``scripts/bumps.py`` from the power grid, and was written again for the grid of cluster-route-4. The abstract of
+cluster-route-4 gives VDD and VSS as shapes on M1, M2, M6 and M8 and holds M9 as an obstruction, so the bumps
+are placed from the bump map rather than from the abstract's pins.
 
 Currents at SS (0.63 V) follow from the power of the runs:
 
 ================================================ ========== ============== ====================================
 load                                             power      current a rail run
 ================================================ ========== ============== ====================================
-cluster, sustained workload                      97.6 mW    155 mA         cluster-signoff-1
-cluster, 1.25 times the workload                 122.0 mW   194 mA         cluster-signoff-1, scaled
-cluster, shift, every flop on its 200 MHz phase  41.82 mW   66 mA          handoff-1 (``make ir-shift``)
-each tile, sustained workload                    9.69 mW    15.4 mA        tile-signoff-1
+cluster, sustained workload                      94.7 mW    150 mA         cluster-route-4
+cluster, 1.25 times the workload                 118.4 mW   188 mA         cluster-route-4, scaled
+cluster, shift, every flop on its 200 MHz phase  41.10 mW   65 mA          cluster-route-4 (``make ir-shift``)
+each tile, sustained workload                    9.45 mW    15.0 mA        tile-route-2
+each tile, shift                                 4.89 mW    7.8 mA         tile-route-2 (``make ir-shift``)
 each SRAM                                        3 mW       4.8 mA         the power set in sign-off
 ================================================ ========== ============== ====================================
 
-At the workload the VDD bumps carry 11.1 mA each on average and the VSS bumps 11.9 mA, and 13.8 and 14.9 mA at
-1.25 times the workload. No run reports the current of each bump.
+At the workload the VDD and the VSS bumps carry 10.0 mA each on average, and 12.5 mA at 1.25 times the
+workload. No run reports the current of each bump.
 
 The static drop allowed at 1.25 times the workload is 3%. As the drop of a linear grid scales with the current,
 that is 2.4% at the workload's own power, shared as 0.4% in each tile from its M6 pins and 2.0% in the cluster's
@@ -263,20 +267,17 @@ grid from the bumps to the tiles' pins. The two add at every tile.
 ===================================== ============ ============ ===============================================
 level and rail                        share        measured     run
 ===================================== ============ ============ ===============================================
-tile, VDD                             0.4%         0.406%       tile-signoff-1
-tile, VSS                             0.4%         0.468%       tile-signoff-1
-cluster, VDD                          2.0%         2.03%        cluster-signoff-1
-cluster, VSS                          2.0%         3.17%        cluster-signoff-1
-cluster, VDD, rebuilt grid            2.0%         1.29%        cluster-route-3 (trial, tile of tile-route-1)
-cluster, VSS, rebuilt grid            2.0%         1.27%        cluster-route-3 (trial, tile of tile-route-1)
-cluster, shift, worst rail            2.0%         1.037%       handoff-1 (``make ir-shift``)
+tile, VDD                             0.4%         0.290%       tile-route-2
+tile, VSS                             0.4%         0.311%       tile-route-2
+tile, shift, worst rail (VSS)         0.4%         0.109%       tile-route-2 (``make ir-shift``)
+cluster, VDD                          2.0%         1.28%        cluster-route-4
+cluster, VSS                          2.0%         1.11%        cluster-route-4
+cluster, shift, worst rail (VSS)      2.0%         0.375%       cluster-route-4 (``make ir-shift``)
 ===================================== ============ ============ ===============================================
 
-On the grids of tile-signoff-1 and cluster-signoff-1 the tile's own drop added to the top's at each tile reaches
-3.110% at 1.25 times the workload (tile s2, VSS), and five of the sixteen sums exceed 3% (handoff-1). On the
-rebuilt grid of cluster-route-3 the worst drops of the two levels add to 1.74% on VSS at the workload and 2.17%
-at 1.25 times it, which bounds every tile's sum, but the sums were not measured there. The tile's grid now runs
-its straps from edge to edge, and its drop on that grid is not yet measured.
+On the grids of tile-route-2 and cluster-route-4 the top's drop at a tile's supply pins and the tile's own worst
+drop add to at most 1.301% at 1.25 times the workload (tile n0, VSS) and 0.483% in shift, so all sixteen sums
+are within 3% (handoff-2).
 
 Hand-off
 --------
@@ -307,43 +308,47 @@ They source ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_
 the hand-off. The parasitics must be read first and ``::clock_tree_built`` set to 1 before ``read_sdc``, so that
 the budgets count from the propagated mean arrival as they do at sign-off.
 
-In handoff-1 the steps ran on copies of the databases of tile-signoff-1 and cluster-signoff-1. All 20 read-back
-sessions passed, and their slack equals sign-off's but for the tile's shift hold, which reads +9.7 ps because
-OpenSTA leaves the gated registers untimed there. ``make handoff`` itself, which rebuilds both levels first, was
-not run. The Liberty views give VDD and VSS as plain input pins, the SPEF leaves 225 drivers of the tile and 39 of
-the cluster without parasitics, and the modes were read at SS and FF but not at TT.
+In handoff-1 the steps ran on copies of the databases of tile-signoff-1 and cluster-signoff-1, and ``make
+handoff`` itself, which rebuilds both levels first, was not run. All 20 read-back sessions passed, and their slack
+equals sign-off's but for the tile's shift hold, which reads +9.7 ps because OpenSTA leaves the gated registers
+untimed there. The Liberty views give VDD and VSS as plain input pins, the SPEF leaves 225 drivers of the tile and
+39 of the cluster without parasitics, and the modes were read at SS and FF but not at TT. handoff-2 collects the
+views, scan files and IR results of tile-route-2 and cluster-route-4 by the same steps, and the read-back figures
+above are those of handoff-1.
 
 Open items
 ----------
 
 Every miss of sign-off or of the project's own checks stands in ``signoff/pending`` with its figure:
 
-====================== ============================================================ ====================================
+====================== ============================================================ ===============================
 item                   figure                                                       run
-====================== ============================================================ ====================================
-tile electrical        92 pins at 200 to 212 ps of slew against 200 ps at SS        tile-route-1
-tile ir                0.468% on VSS and 0.406% on VDD against 0.4%                 tile-signoff-1
-tile slack             ``scan_out[3]`` misses output hold in shift by 12.9 ps at FF tile-route-1
-cluster routing        782 router markers, 696 at the north end of the memory       cluster-route-2
-                       channel
-cluster drc            95 markers in 7 rules, all at the north end of the memory    cluster-signoff-1
-                       channel
-cluster lvs            60 shorts traced in the GDS, from the router markers         cluster-signoff-1
-cluster electrical     2 pins at 204 and 208 ps of slew in the memory channel       cluster-signoff-1
-cluster slack          column 2's operation inputs miss hold in shift by up to      cluster-signoff-1
-                       311 ps at SS, ``ring_out`` output hold -1.7 ps at FF
-cluster clocks         ``u_spine.reset_east_n`` 131 ps before the port registers'   cluster-signoff-1
-                       mean at SS (59 ps allowed), 8 memory-unit clock pins at
-                       70 ps of slew at TT (60 ps allowed)
-cluster ir             3.17% on VSS and 2.03% on VDD against 2.0%                   cluster-signoff-1
-clock skew             180.7 ps at SS and 121.2 ps at FF against 100 ps             cluster-signoff-1, flat timing
-utilization            the routed tile fills 58.2% of its core against 52%          tile-signoff-1
-flat hold              -79.6 ps at SS in shift on the ``ring_update``               cluster-signoff-1, flat timing
-                       synchronizer's D pin, up to -2.6 ps on two memory inputs
-====================== ============================================================ ====================================
+====================== ============================================================ ===============================
+tile slack             hold at FF misses by 1.5 ps in every mode on one scan path,  tile-route-2
+                       ``g_lane[11].u_lane.rd_operands[7]`` to the SI pin of
+                       ``g_lane[12].u_lane.rd_operands[0]``
+tile clocks            64 register clock pins at up to 75.6 ps of slew at TT        tile-route-2
+                       against 60 ps, the worst in the ``clk_op`` group of lane 7
+cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-4
+                       hold in shift by up to 320.7 ps at SS, a limit of the
+                       sign-off command
+clock skew             phase 0 spreads over 113.0 ps at SS in shift against 100 ps  cluster-route-4, flat timing
+utilization            the routed tile fills 54.1% of its core against 52%          tile-route-2
+====================== ============================================================ ===============================
 
-The trial cluster-route-3, on the tile of tile-route-1, routed the cluster with no marker and passed sign-off's
-routing, drc, lvs and electrical checks, and read 1.29% and 1.27% of drop on the rebuilt grid. The floorplan
-has since moved ``u_spine.reset_east_n`` into the east edge's region. The trial was not given a full sign-off run,
-so the items above stand until the rebuilt levels are signed off. The shift-mode hold exception on the
-``ring_update`` synchronizer is now proved on the cluster netlist, and no recorded flat timing has read it yet.
+The cluster's ``levels`` check also stays open while the tile's own sign-off is open.
+
+A ``clk_op`` group is driven by one delay BUFx12 beside its gate, and needs a tree or a stronger driver, delayed
+again to the core tree's mean. The cluster's slack row is a limit of ``at_mean_arrival``. A shift-mode exception
+on column 2's inputs, proved by ``scripts/shift_exception_proof.py``, is refused by sign-off as a clocked port's
+hold (``port_hold``), and the flat timing, which meets that hold, stands in for it. Phase 0 needs a phase net of
+its own for the west end's ring branch, delayed as phase 0's column branch is, which has not been built. The slew
+repair at global route added 1,236 buffers that the tile's core was not sized for, and at 52% the tile's
+3,579 um2 of cells would need a die of about 7,250 um2, over the 7,100 um2 ceiling, so the cells must shrink
+before the core can grow.
+
+The rebuilt levels close the items of the earlier ones. The cluster of cluster-route-4 routes with no marker and
+passes sign-off's routing, drc, lvs, electrical, clocks and ir checks, port register skew and clock-pin slew
+included. The tile of tile-route-2 passes its electrical and ir checks and meets output hold in shift
+(``ring_out`` +41.7 ps at FF). The flat timing meets the clock spread in func and capture and hold in every mode,
+the ``ring_update`` synchronizer included.

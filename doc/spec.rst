@@ -483,6 +483,11 @@ clock tree of tile-cts-2 (372 buffers) is smaller than that run's. With the taps
 core of 99.63 x 66.42 um, and with the 1.08 um core margin a die of 101.79 x 68.58 um (6,981 um2), under the
 7,100 um2 locked at RTL freeze.
 
+The routed tile of tile-route-2 fills 54.1% of that core, 3,579 um2 in 25,882 cells besides the taps, because
+the slew repair at global route added 1,236 buffers that the growth setting does not hold. At 52% these cells
+would need a die of about 7,250 um2, over the 7,100 um2 ceiling, so the cells must shrink before the core can
+grow.
+
 Cluster outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -495,50 +500,53 @@ channel                       set        as placed        content
 ============================= ========== ================ ==================================================
 memory channel, between the   9.72 um    9.632 um         the memory unit
 SRAM pin edges
-between the north and south   9.72 um    9.744 um         the start of the clock trunks, on the spine axis
+between the north and south   9.72 um    9.696 um         the start of the clock trunks, on the spine axis
 SRAMs of a column
 spine                         9.72 um    9.72 um          spine and pipeline registers, the core trunk on
                                                           the axis, the ring trunk below it and the four
                                                           phase trunks above it
-tile gaps                     5.0 um     5.022 um         a pair of M5 straps at the middle
+tile gaps                     5.0 um     4.914 um         a pair of M5 straps at the middle
 east margin                   9.72 um    9.72 um          the ``res_out`` registers
 outer strips                  2.97 um    2.97 um          the operation inputs' port and hold buffers
 SRAM to tile                  1.62 um    1.856 um         the macros' halos
 ============================= ========== ================ ==================================================
 
-The figures as placed are those of cluster-route-2, whose widest channel is 9.744 um against the 10 um limit
-(``make targets``). The west end is 2 x 16.72 um of SRAM, the memory channel and the 1.62 um to the tiles,
-44.928 um on the grid. With the tile of tile-route-1 (96.93 x 65.34 um), the column pitch is 101.952 um, and the
-cluster is 44.928 + 3 x 101.952 + 96.93 + 9.72 = 457.434 um wide and 2 x 2.97 + 2 x 65.34 + 9.72 = 146.34 um
-high, 66,941 um2 against the 74,000 um2 locked at RTL freeze (cluster-route-2).
+The figures as placed are those of cluster-route-4, whose widest channel is the spine's 9.72 um against the
+10 um limit (``make targets``). The west end is 2 x 16.72 um of SRAM, the memory channel and the 1.856 um to the
+tiles, 44.928 um on the grid. With the tile of tile-route-2 (101.79 x 68.58 um), the column pitch is 106.704 um,
+and the cluster is 44.928 + 3 x 106.704 + 101.79 + 9.72 = 476.55 um wide and 2 x 2.97 + 2 x 68.58 + 9.72 =
+152.82 um high, 72,826 um2 against the 74,000 um2 locked at RTL freeze (cluster-route-4).
 
 The memory channel is wide enough once its cells stay where global placement puts them. In cluster-route-2 the
 legalizer had packed the memory unit into the channel's two ends, and the router left 775 of its 782 markers there.
-With the placement regions removed before the clock tree, the trial cluster-route-3 routed with no marker in five
-passes. The outer strips hold most of the 7,991 hold buffers of cluster-route-2 and routed clean.
+On the larger tile the legalizer did so already at placement, so the placement regions are removed right after
+global placement, and cluster-route-4 routed with no marker in four passes. The outer strips hold the hold buffers
+of the operation inputs and routed clean (1,783 hold buffers in all in cluster-route-4).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The 595 ps from the corner pin are split as 395 ps for the top's tree, from the pin to the tiles' clock pins, and
 200 ps for the tile's tree, from its pin to its registers. The tile's share is set by its 2,664 registers behind
-67 clock gates. With LVT buffers its tree took 243 ps, and with SLVT buffers 208.8 ps (tile-route-1). The top's
-share is set by the trunk from the southwest corner along the spine to the far column taps.
+67 clock gates. With LVT buffers its tree took 243 ps, and with SLVT buffers 208.8 ps (tile-route-1). The tree
+of tile-route-2 takes 192.3 ps, with ICGx4 gates, 372 buffers and every branch without a tree of its own delayed
+to the core tree's mean. The top's share is set by the trunk from the southwest corner along the spine to the far
+column taps.
 
 =================================== ========= ================ ================ ===================================
 part                                budget    SS               FF               run
 =================================== ========= ================ ================ ===================================
-corner pin to the tiles' pins       395 ps    310.2 to 321.1   215.5 to 221.4   cluster-route-2, extracted
+corner pin to the tiles' pins       395 ps    325.4 to 339.2   224.0 to 233.7   cluster-route-4, extracted
                                               ps               ps               parasitics
-tile pin to the tile's registers    200 ps    208.8 ps         136.3 ps         tile-route-1
-corner pin to every register, mean  595 ps    526.0 ps         357.5 ps         cluster-signoff-1, flat timing
+tile pin to the tile's registers    200 ps    192.3 ps         127.6 ps         tile-route-2
+corner pin to every register, mean  595 ps    526.1 ps         359.3 ps         cluster-route-4, flat timing
 =================================== ========= ================ ================ ===================================
 
-The two parts agree with the flat figure, as the tiles' registers arrive at a mean 526.3 ps at SS in the flat
-timing, which less the tile's 208.8 ps leaves 317.5 ps for the top. The top's tree thus uses about 318 of its
-395 ps and the tile 209 of its 200 ps, and 69 ps of the 595 ps remain at SS. The flow's estimate of the top's
-tree on placement parasitics put the tiles' pins at 394 to 406 ps (cluster-cts-2), about 80 ps above the
-extracted figure. The rebuilt tile's tree came to 184.5 ps at SS on placement parasitics (tile-cts-2).
+The two parts agree with the flat figure, as the tiles' registers arrive at a mean 526.0 ps at SS in the flat
+timing, which less the tile's 192.3 ps leaves 333.7 ps for the top, against a mean of 332.1 ps at the tiles'
+pins. The top's tree thus uses about 334 of its 395 ps and the tile 192 of its 200 ps, and 69 ps of the 595 ps
+remain at SS. The flow's estimate of the top's tree on estimated parasitics put the tiles' pins at a mean
+408.3 ps (cluster-route-4), about 76 ps above the extracted figure.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -546,40 +554,42 @@ Static IR drop
 The drop of a linear grid scales with the current it carries. A 3% drop at 1.25 times the workload's power is
 therefore 3% / 1.25 = 2.4% at the workload's own power. It is shared as 0.4% in the tile, from its M6 pins to its
 cells, and 2.0% in the cluster's grid, from the bumps to the tiles' pins, and 0.4% + 2.0% = 2.4%. At 0.63 V the
-shares are 2.52 mV and 12.6 mV. The tile draws 9.69 mW at the workload (tile-signoff-1) and the cluster 97.6 mW
-(cluster-signoff-1).
+shares are 2.52 mV and 12.6 mV. The tile draws 9.45 mW at the workload (tile-route-2) and the cluster 94.7 mW
+(cluster-route-4).
 
 =================================== ========= ========= ========= =================================================
 grid                                share     VDD       VSS       run
 =================================== ========= ========= ========= =================================================
-tile                                0.4%      0.406%    0.468%    tile-signoff-1
-cluster                             2.0%      2.03%     3.17%     cluster-signoff-1
-cluster, rebuilt M7, M8 and M9      2.0%      1.29%     1.27%     cluster-route-3, on the tile of tile-route-1
+tile                                0.4%      0.290%    0.311%    tile-route-2
+cluster                             2.0%      1.28%     1.11%     cluster-route-4
 =================================== ========= ========= ========= =================================================
 
-The tile's worst cells lie along its north edge, beyond its last pair of M6 straps, so its straps now run from
-edge to edge, and that grid is not yet measured. The cluster's M8 and M9 straps were widened to 2 um and its M7
-pitch halved to 5.4 um in cluster-route-3. Added at each tile, the two levels reached 3.110% at 1.25 times the
-workload on the grids of the sign-off runs (handoff-1). On the rebuilt cluster grid the worst drops of the two
-levels (cluster-route-3, tile-signoff-1) add to at most 1.74% at the workload and 2.17% at 1.25 times it,
-against 3%.
+The tile's straps run from edge to edge, 20 M5 pairs at 5.226 um and 14 M6 pairs at 5.056 um, because with a
+fixed offset the worst cells of tile-route-1 lay along the north edge, beyond the last pair of M6 straps. The
+worst drops of tile-route-2 lie inside the core. The cluster's M8 and M9 straps are 2 um wide and its M7 straps
+at a 5.4 um pitch, as first built in cluster-route-3. Added at each tile, the drops of the two levels
+(tile-route-2, cluster-route-4) reach at most 1.301% at 1.25 times the workload, on VSS at tile n0, against 3%
+(handoff-2).
 
 Uncertainty and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup is timed with 35 ps of uncertainty on every clock at both levels, and 5% OCV on cell and net delays each
 way. The SRAM has one Liberty view for every corner, so its cells take 10% each way. With these, setup closes at
-+164 ps in the tile (tile-signoff-1), +47.8 ps in the cluster (cluster-signoff-1) and +43.4 ps in the flat timing
-at SS (cluster-signoff-1).
++120.4 ps in the tile (tile-route-2), +43.5 ps in the cluster (cluster-route-4) and +34.2 ps in the flat timing
+at SS (cluster-route-4).
 
 Hold is timed with 8 ps of uncertainty at the cluster and 14 ps in the tile. Flat timing, which follows the
 extracted clock to every register of a block, reads the block's hold 4 to 6 ps worse than the block timed alone
-(Design review, finding R5). The tile therefore closes with 8 + 6 = 14 ps. It closes hold at +1.8 ps at FF with
-its 14 ps (tile-signoff-1), which is +7.8 ps at the cluster's 8 ps. The flat timing at FF, with 8 ps, finds its
-worst hold at +2.3 ps on a path of the top (cluster-signoff-1), so no path of a tile lost more than 5.5 ps of the
+(Design review, finding R5). The tile therefore closes with 8 + 6 = 14 ps. With its 14 ps it misses hold at FF by
+1.5 ps on one scan path and meets it on every other endpoint (tile-route-2), which is +4.5 ps at the cluster's
+8 ps. The flat timing at FF, with 8 ps, finds its worst hold at +0.1 ps on an operand-select register of lane 2 in
+tile s1 (cluster-route-4). The tile alone meets that path with its 14 ps, so the path lost at least 5.9 ps of the
 6 ps held back.
 
 The operation inputs need hold delay, because their budget lets the data change at the mean clock arrival
 itself. At FF the derate of 5% on each side of about 380 ps of clock path takes about 38 ps, and the hold
 uncertainty 8 ps more (cluster-route-3). Hold repair therefore added 7,991 buffers in cluster-route-2, nearly all
-on these inputs, and 7,349 in the trial cluster-route-3.
+on these inputs. In cluster-route-4 it added 1,783 on 1,311 endpoints, as the views of tile-route-2 ask for 64 to
+68 ps of hold at the operation pins at FF instead of 70 to 71 ps, which covers most of the 6 or 7 ps by which the
+inputs had fallen short.
