@@ -105,10 +105,9 @@ The spread meets its 100 ps in func and capture at SS and FF. The earliest regis
 of lane 11 in tiles n0 and s0 (490.2 ps at SS), and the latest the configuration registers of tiles n1 and s1
 (585.0 ps). The top's 466 registers arrive at a mean 530.1 ps at SS, within the tiles' range.
 
-In shift, phase 0 spreads over 113.0 ps at SS against 100 ps (73.5 ps at FF), and the other three phases over
-78.6 ps (cluster-route-4, flat timing). The west end's ring branch is balanced to the tiles' ring registers in
-func, but takes phase 0 from the same net as the core branch in shift, so its registers arrive about 95 ps before
-the core branch's. The earliest of them is ``u_reset_ring.u_second`` at 471.8 ps.
+In shift, each phase spreads over at most 80.7 ps at SS and 57.1 ps at FF (cluster-route-5, flat timing). The
+west end's ring branch takes phase 0 through a buffer of its own, delayed to column 0's tiles; taken from the core
+branch's net, it had arrived about 95 ps early and spread phase 0 over 113.0 ps (cluster-route-4).
 
 Port budgets
 ------------
@@ -138,7 +137,7 @@ ports                                direction  budget            meaning
 
 In cluster-route-4 every budget is met in func and capture at every corner, and the worst setup slack is
 +43.5 ps, from tile s3 to ``scan_out[15]``. In shift the 1,056 operation inputs and 4 scan inputs of column 2 miss
-hold by up to 320.7 ps at SS. Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the
+hold by up to 314.8 ps at SS (cluster-route-5). Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the
 tiles' registers out of the mean, so the budget of those inputs has no reference register and is counted from the
 clock's source. The flat timing, which counts every budget from the registers' own mean arrival, meets hold in
 all four phases of shift, column 2's inputs included (+29.7 ps at SS, +4.5 ps at FF). No other port misses in
@@ -329,10 +328,11 @@ tile slack             hold at FF misses by 1.5 ps in every mode on one scan pat
                        ``g_lane[12].u_lane.rd_operands[0]``
 tile clocks            64 register clock pins at up to 75.6 ps of slew at TT        tile-route-2
                        against 60 ps, the worst in the ``clk_op`` group of lane 7
-cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-4
-                       hold in shift by up to 320.7 ps at SS, a limit of the
+cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-5
+                       hold in shift by up to 314.8 ps at SS, a limit of the
                        sign-off command
-clock skew             phase 0 spreads over 113.0 ps at SS in shift against 100 ps  cluster-route-4, flat timing
+flat hold              two operation inputs of column 1 miss hold at FF by 0.2 ps   cluster-route-5, flat timing
+                       in the flat timing; sign-off meets them on the tile's views
 utilization            the routed tile fills 54.1% of its core against 52%          tile-route-2
 ====================== ============================================================ ===============================
 

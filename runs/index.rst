@@ -24,6 +24,7 @@ tile-cts-2         xec_tile     clock tree   +170.8    0         +2.7 (+3.0)  n/
 tile-route-2       xec_tile     routed       +120.4    0         -1.5 (-1.5)  0         0 (10th)     6,981
 tile-eco-2         xec_tile     ECO, stopped n/a       n/a       n/a          n/a       562 (6th)    6,333
 cluster-route-4    xec_cluster  sign-off     +43.5     0         +0.1 (-321)  0         0            72,826
+cluster-route-5    xec_cluster  sign-off     +43.5     0         -0.2 (-315)  0         0            72,826
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -40,4 +41,5 @@ records the study of the tile's clock tree, and ``tile-route-2.rst`` the tile re
 edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its hold in brackets is shift mode.
 ``handoff-1.rst`` and ``handoff-2.rst`` record the hand-off views read back, on the earlier and the latest
 databases. ``cluster-route-4.rst`` records the cluster rebuilt on the views of tile-route-2, with its full sign-off run; its
-hold is the flat timing's at FF, and in brackets sign-off's in shift.
+hold is the flat timing's at FF, and in brackets sign-off's in shift; ``cluster-route-5.rst`` the same with
+the west end's ring branch balanced in shift.

@@ -114,9 +114,13 @@ for {set phase 0} {$phase < 4} {incr phase} {
   if {$phase == 0} {
     set west_phase_net [clock_branch $phase_entry(0) [list $entry_x $y] [list $west_mux_x $y] $buffer $trunk_spacing \
       clock_phase0_west]
-    foreach kind {core ring} {
-      [mux_pin $kind west B1] connect $west_phase_net
-    }
+    [mux_pin core west B1] connect $west_phase_net
+    # The ring branch's own trunk is slower than the core's, so in func it needs less delay after its
+    # multiplexer, and in shift it takes phase 0 through a buffer of its own that is delayed apart.
+    lassign [inst_centre [$block findInst u_scan_clocks.u_mux_ring_west.u_mux]] x y
+    set ring_phase_net [add_buffer $buffer clock_phase0_ring_west \
+      [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2 * $row_height}]] $west_phase_net]
+    [mux_pin ring west B1] connect $ring_phase_net
   }
 }
 
@@ -284,9 +288,16 @@ if {$west_shift > $column0_shift} {
 }
 detailed_placement
 estimate_parasitics -placement
+set column0_shift [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]
+lassign [inst_centre [$block findInst u_scan_clocks.u_mux_ring_west.u_mux]] x y
+delay_to_target $ring_phase_net $branch_registers(ring_west) $column0_shift $delay_buffer \
+  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_ring_west_delay
+detailed_placement
+estimate_parasitics -placement
 set file [open $build/cts_clocks.txt a]
-puts $file [format "shift: west end registers %6.1f ps, column 0 tile registers %6.1f ps" \
-  [mean_pin_arrival $branch_registers(core_west)] [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]]
+puts $file [format "shift: west end registers %6.1f ps, its ring registers %6.1f ps, column 0 tile registers %6.1f ps" \
+  [mean_pin_arrival $branch_registers(core_west)] [mean_pin_arrival $branch_registers(ring_west)] \
+  [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]]
 close $file
 unset_case_analysis [get_ports scan_en]
 

@@ -16,19 +16,19 @@ The design is **not signed off**. Both levels are routed and streamed to GDS and
 --record` in every mode. The tile ends SIGNOFF OPEN with hold (one scan path, 1.5 ps at FF) and clock-pin slew at
 TT open (`runs/tile-route-2.rst`). The cluster ends SIGNOFF OPEN with slack open on column 2's inputs in shift, a
 limit of the command's port-budget reference that the flat timing stands in for, and with its level check open on
-the tile's verdict (`runs/cluster-route-4.rst`). Only SIGNOFF PASS is signed off. Every miss stands in
+the tile's verdict (`runs/cluster-route-4.rst`, and `runs/cluster-route-5.rst` for the flow as it now stands). Only SIGNOFF PASS is signed off. Every miss stands in
 `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from the runs named (`runs/index.rst` has the table of runs), made with the flow as committed at
-`1feb2be`; "flat timing" is `make flat-timing` on the final netlists and parasitics of both levels.
+Figures come from the runs named (`runs/index.rst` has the table of runs), made with the flow as committed here (cluster-route-4 at `1feb2be`, cluster-route-5 with the ring branch's
+phase 0 fix after it); "flat timing" is `make flat-timing` on the final netlists and parasitics of both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +120.4 ps; cluster +43.5 ps; flat +34.2 ps, all at SS | tile-route-2, cluster-route-4 |
-| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile -1.5 ps at FF on one scan path in every mode; cluster met in func and capture; flat +0.1 ps at FF in func, +4.5 ps at FF and +29.7 ps at SS in shift over all four phases; sign-off reads -320.7 ps in shift on column 2's inputs (see Open) | tile-route-2, cluster-route-4 |
-| skew | 100 ps over every register of the cluster | 94.9 ps at SS and 67.8 ps at FF over 20,082 registers in func and capture; 113.0 ps on phase 0 at SS in shift | flat timing, cluster-route-4 |
+| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +120.4 ps; cluster +43.5 ps; flat +34.2 ps, all at SS | tile-route-2, cluster-route-5 |
+| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile -1.5 ps at FF on one scan path in every mode; cluster met in func and capture; flat -0.2 ps at FF in func on two operation inputs, +4.5 ps at FF and +29.4 ps at SS in shift over all four phases; sign-off reads -314.8 ps in shift on column 2's inputs (see Open) | tile-route-2, cluster-route-5 |
+| skew | 100 ps over every register of the cluster | 94.9 ps at SS and 67.9 ps at FF over 20,082 registers in func and capture; at most 80.7 ps over each phase in shift | flat timing, cluster-route-5 |
 | insertion delay | 595 ps from the corner pin (395 top, 200 tile) | 526.1 ps mean at SS; tile alone 192.3 ps | flat timing, tile-route-2 |
 | port budgets | operations 530 ps, memory 470 ps, results 590 ps, ring 40% | met in func and capture at every corner, port registers within the clocks check's spread | cluster-route-4 |
 | SLVT share | at most 28% of instances | tile 1.93%; cluster 1.91% of 216,792 placed cells, tiles included | `make targets` on tile-route-2, cluster-route-4 |
@@ -97,7 +97,7 @@ ScanDEF held to the scan flush, IR results of both modes, and a read-back of eac
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Column 2's operation and scan inputs miss hold in shift at the cluster's sign-off (-320.7 ps at SS). Phase 2
+- Column 2's operation and scan inputs miss hold in shift at the cluster's sign-off (-314.8 ps at SS). Phase 2
   clocks no register at the top, and the command's `at_mean_arrival` leaves the hardened tiles' registers out of
   its mean, so their budget has no reference register and counts from the clock's source. A shift-mode exception,
   proved by `scripts/shift_exception_proof.py`, is refused by the command as a clocked port's hold cut. The row
@@ -108,8 +108,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The routed tile fills 54.1% of its core against 52%. At 52% its 3,579 um2 of cells would need about
   7,250 um2 of die, over the 7,100 um2 ceiling, so the cells must shrink first (the slew repair added 1,236
   buffers).
-- Skew in shift: phase 0 spreads 113.0 ps at SS, because the west end's ring branch takes phase 0 from the core
-  branch's net and arrives about 95 ps before it (`runs/cluster-route-4.rst`).
+- The flat timing misses hold at FF by 0.2 ps on two operation inputs of column 1's tiles, which sign-off meets on
+  the tile's views; the cluster repairs those inputs to 3 ps of margin on the views (`runs/cluster-route-5.rst`).
 - The ECO stage on a routed database is not in the flow yet: an incremental route of the changed nets did not
   converge (`runs/tile-eco-2.rst`, which also gives the cause of `tile-eco-1`'s markers).
 - Mutants: 30 of 30 caught over all modules, 18 of 20 in control logic. The two survivors are clock-gate enables
