@@ -84,7 +84,9 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set register_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set register_root_buffer BUFx12_ASAP7_75t_SL
 set setup_margin 10
-set hold_margin 3
+# The flat timing of cluster-route-5 read the operation inputs' hold 3.2 ps worse than the tile's views do
+# (-0.2 ps at FF against +3 ps), so the cluster repairs hold to 6 ps.
+set hold_margin 6
 
 # routing
 set signal_layers M2-M7

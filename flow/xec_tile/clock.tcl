@@ -93,8 +93,22 @@ proc delay_branches {clock corner groups branches target} {
       } else {
         set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
       }
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      # A gate without a tree can sit 30 um from its registers, and one buffer beside it then drives the
+      # whole wire (75.6 ps of slew at TT in tile-route-2). A buffer on a net of registers goes to their centre.
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+      if {[llength $loads] && [llength [lsearch -all -inline -not -exact [lmap load $loads {[$load getMTerm] getName}] CLK]] == 0} {
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+          set load_box [[$load getInst] getBBox]
+          set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+          set y [expr {$y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+        }
+        set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+      }
       insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets $net_name] \
-        -buffer_name clkbuf_delay_[incr ::delay_buffers] -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        -buffer_name clkbuf_delay_[incr ::delay_buffers] -location $location
       dict incr counts $group
       incr delayed
     }

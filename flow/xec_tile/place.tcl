@@ -8,6 +8,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
+# scan_en is kept out of the placer's repair and gets a tree of its own below.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 
 # lane slices guide global placement only
@@ -25,7 +27,55 @@ foreach region [$block getRegions] {
 }
 
 # port buffers
+unset_dont_touch [get_nets scan_en]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# scan enable tree
+# scan_en reaches every flop, and repair had buffered it with 233 small buffers. It gets a tree of its own:
+# a buffer for each bin of flops, and one for each column of bins. Its delay is free, because scan_en only
+# changes with the clocks parked.
+set enable_net [[net_driver_of_inst [[lindex [net_loads [[$block findBTerm scan_en] getNet]] 0] getInst]] getNet]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set bin_width [expr {double([$core dx]) / $enable_columns}]
+set bin_height [expr {double([$core dy]) / $enable_rows}]
+set bins {}
+foreach load [net_loads $enable_net] {
+  set box [[$load getInst] getBBox]
+  set column [expr {min($enable_columns - 1, int(([$box xMin] - [$core xMin]) / $bin_width))}]
+  set row [expr {min($enable_rows - 1, int(([$box yMin] - [$core yMin]) / $bin_height))}]
+  dict lappend bins [list $column $row] $load
+}
+set leaves {}
+dict for {bin loads} $bins {
+  lassign $bin column row
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+    lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  }
+  set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+  insert_buffer -buffer_cell $enable_leaf_buffer -load_pins $pins -location $location \
+    -buffer_name scan_enable_leaf -net_name scan_enable_leaf
+  set leaf [[net_driver [[lindex $loads 0] getNet]] getInst]
+  dict lappend leaves $column [list [$leaf getName] $location]
+}
+dict for {column buffers} $leaves {
+  set y 0.0
+  set pins {}
+  foreach buffer $buffers {
+    lassign $buffer name location
+    set y [expr {$y + [lindex $location 1]}]
+    lappend pins [get_pins $name/A]
+  }
+  set x [expr {([$core xMin] + ($column + 0.5) * $bin_width) / $dbu}]
+  insert_buffer -buffer_cell $enable_column_buffer -load_pins $pins -location [list $x [expr {$y / [llength $buffers]}]] \
+    -buffer_name scan_enable_column -net_name scan_enable_column
+}
 
 # electrical repair
 # Synthesis leaves one tie cell of each kind for every constant in the tile, so each load gets its own.

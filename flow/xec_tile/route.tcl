@@ -1,6 +1,8 @@
 source flow/xec_tile/setup.tcl
 
 read_db $build/grt.odb
+# Detailed routing is most of the tile's run, so it takes 8 threads.
+set_thread_count 8
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # fill

@@ -25,10 +25,10 @@ set aspect_ratio 1.5
 # Placement, repair and stitching add 2.0% to the scan netlist's cell area with port buffers (3,116.9 um2 to
 # 3,178 um2 placed and stitched, taps aside, at 16 lanes).
 set placement_growth 0.02
-# The core is sized for the routed tile. In tile-route-1 the scan netlist's 3,116.9 um2 with port buffers grew
-# to 3,462.1 um2 routed, taps aside (+11.1%), of which 113.3 um2 were the 646 cells of the clock tree. The
-# tree of tile-cts-2 takes 372 BUFx12 (86.7 um2) and ICGx4 gates (2.0 um2 over ICGx2), 0.8% less.
-set routed_growth 0.103
+# The core is sized for the routed tile. In tile-route-2 the scan netlist's 3,116.9 um2 with port buffers grew
+# to 3,579 um2 routed with taps (+14.8%). The scan enable tree and the lower slew margin below take about 75 um2
+# of it back, and 0.12 gives 124 row pairs, the largest core whose die stays within the 7,100 um2 ceiling.
+set routed_growth 0.12
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27
@@ -45,6 +45,11 @@ set strap_pitch 5.4
 # placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
+# scan enable tree: bins of about 24 flops
+set enable_columns 13
+set enable_rows 9
+set enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set enable_column_buffer BUFx6f_ASAP7_75t_L
 
 # scan
 set scan_chains 4
@@ -67,10 +72,13 @@ set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_tree_nets {clk_core clk_ring u_config.clk_copy u_ring_segment.clk_shift u_load_port.clk_load *.clk_state *.clk_rd}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
-set hold_margin 3
+# Sign-off read -1.5 ps of hold on a path that the flow's global-route estimate had at +3.2 ps (tile-route-2).
+set hold_margin 5
 # Extracted slews came out up to 1.31 times the global-route estimate on the same pins in tile-route-1
-# (1.20 at the 99th percentile), so repair on routed wires aims 24% below the limit.
-set routed_slew_margin 24
+# (1.20 at the 99th percentile), and at most 1.24 times the repair's aim in tile-route-2, whose 24% margin
+# cost 1,236 buffers. Repair on routed wires aims 20% below the limit, and the ECO stage repairs the pins
+# that extraction still puts over it.
+set routed_slew_margin 20
 
 # routing
 set signal_layers M2-M6
