@@ -33,7 +33,8 @@ TARGETS = {
 
 SCAN_FLOP = re.compile(r"^SDFH")
 NON_SCAN_FLOP = re.compile(r"^DFF")
-BUFFER = re.compile(r"^BUF")
+# delay cells (HB) are buffers too: hold repair can put one on an input port
+BUFFER = re.compile(r"^(BUF|HB)")
 PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 LOCKUP = re.compile(r"^DLL")

@@ -60,7 +60,7 @@ dict for {bin loads} $bins {
   }
   set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
   insert_buffer -buffer_cell $enable_leaf_buffer -load_pins $pins -location $location \
-    -buffer_name scan_enable_leaf -net_name scan_enable_leaf
+    -buffer_name scan_enable_leaf -net_name scan_enable_leaf_net
   set leaf [[net_driver [[lindex $loads 0] getNet]] getInst]
   dict lappend leaves $column [list [$leaf getName] $location]
 }
@@ -74,7 +74,7 @@ dict for {column buffers} $leaves {
   }
   set x [expr {([$core xMin] + ($column + 0.5) * $bin_width) / $dbu}]
   insert_buffer -buffer_cell $enable_column_buffer -load_pins $pins -location [list $x [expr {$y / [llength $buffers]}]] \
-    -buffer_name scan_enable_column -net_name scan_enable_column
+    -buffer_name scan_enable_column -net_name scan_enable_column_net
 }
 
 # electrical repair
