@@ -8,7 +8,7 @@ PYTHON ?= python3
 export PLATFORM_DIR FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-scan tile-cts tile-route tile-final tile-views tile-report \
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-scan tile-cts tile-route tile-eco tile-final tile-views tile-report \
   tile-all tile-check ci-flow check-floorplan-bad shift-exception FORCE
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
@@ -43,6 +43,7 @@ tile-place: $(TILE)/placed.odb
 tile-scan: $(TILE)/scan.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/routed.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.gds $(TILE)/check_final.txt
 tile-views: $(TILE)/views.done
 tile-report: $(TILE)/report/summary.txt
@@ -102,8 +103,15 @@ $(TILE)/route.stamp: $(TILE)/grt.odb flow/xec_tile/route.tcl $(TILE_FLOW) FORCE
 $(TILE)/routed.odb: $(TILE)/route.stamp
 	$(call run,BUILD=$(TILE) $(OPENROAD) -no_splash -exit flow/xec_tile/route.tcl,$(TILE)/route.log)
 
+# ECO: the misses that extraction shows, repaired on the routed tile, and only the changed nets routed again
+$(TILE)/eco.stamp: $(TILE)/routed.odb flow/xec_tile/eco.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(call run,BUILD=$(TILE) $(OPENROAD) -no_splash -exit flow/xec_tile/eco.tcl,$(TILE)/eco.log)
+
 # final database, DEF, netlist, SPEF and scan chain definition
-$(TILE)/final.stamp: $(TILE)/routed.odb flow/xec_tile/final.tcl $(TILE_FLOW) FORCE
+$(TILE)/final.stamp: $(TILE)/eco.odb flow/xec_tile/final.tcl $(TILE_FLOW) FORCE
 	$(call stamp)
 
 $(TILE)/final.odb: $(TILE)/final.stamp

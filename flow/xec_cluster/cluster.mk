@@ -9,7 +9,7 @@ CLUSTER_SDC := $(wildcard constraints/xec_cluster/*.sdc)
 CLUSTER_FLOW_SDC := constraints/xec_cluster/func.sdc constraints/xec_cluster/cluster.sdc
 CLUSTER_ABC_DELAY_PS := 1000
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-bumps cluster-picture cluster-scan \
-  cluster-cts cluster-route cluster-final cluster-report cluster-all
+  cluster-cts cluster-route cluster-eco cluster-final cluster-report cluster-all
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
@@ -20,6 +20,7 @@ cluster-picture: $(CLUSTER)/placed.png
 cluster-scan: $(CLUSTER)/scan.odb
 cluster-cts: $(CLUSTER)/cts.odb
 cluster-route: $(CLUSTER)/routed.odb
+cluster-eco: $(CLUSTER)/eco.odb
 cluster-final: $(CLUSTER)/final.gds $(CLUSTER)/scan_chains.json
 cluster-report: $(CLUSTER)/report/summary.txt
 cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout.png $(CLUSTER)/views.done
@@ -122,8 +123,15 @@ $(CLUSTER)/route.stamp: $(CLUSTER)/grt.odb flow/xec_cluster/route.tcl $(CLUSTER_
 $(CLUSTER)/routed.odb: $(CLUSTER)/route.stamp
 	$(call run,BUILD=$(CLUSTER) TILE_VIEWS=$(TILE_VIEWS) $(OPENROAD) -no_splash -exit flow/xec_cluster/route.tcl,$(CLUSTER)/route.log)
 
+# ECO: the misses that extraction shows, repaired on the routed cluster, and only the changed nets routed again
+$(CLUSTER)/eco.stamp: $(CLUSTER)/routed.odb $(CLUSTER_REPAIR_VIEWS) flow/xec_cluster/eco.tcl $(CLUSTER_FLOW) $(CLUSTER_SDC) FORCE
+	$(call stamp,$(TILE_VIEWS))
+
+$(CLUSTER)/eco.odb: $(CLUSTER)/eco.stamp
+	$(call run,BUILD=$(CLUSTER) TILE_VIEWS=$(TILE_VIEWS) $(OPENROAD) -no_splash -exit flow/xec_cluster/eco.tcl,$(CLUSTER)/eco.log)
+
 # final database, DEF, netlist and SPEF
-$(CLUSTER)/final.stamp: $(CLUSTER)/routed.odb flow/xec_cluster/final.tcl $(CLUSTER_FLOW) FORCE
+$(CLUSTER)/final.stamp: $(CLUSTER)/eco.odb flow/xec_cluster/final.tcl $(CLUSTER_FLOW) FORCE
 	$(call stamp)
 
 $(CLUSTER)/final.odb: $(CLUSTER)/final.stamp

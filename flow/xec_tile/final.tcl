@@ -1,7 +1,7 @@
 source flow/xec_tile/setup.tcl
 
 read_kit_liberty $platform $corner $flavours
-read_db $build/routed.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # layout checks
@@ -73,7 +73,7 @@ close $file
 
 # router markers
 set markers 0
-set report [open $build/route_drc.rpt]
+set report [open $build/eco_drc.rpt]
 foreach line [split [read $report] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
