@@ -23,16 +23,16 @@ xec_tile,bench_lanes,16
 xec_tile,bench_ops_per_cycle,128
 xec_tile,bench_sustained_end_ns,20575.3
 xec_tile,bench_sustained_start_ns,16693.3
-xec_tile,cell_area_um2,3553.88
-xec_tile,core_area_um2,6617.42
-xec_tile,die_area_um2,6980.76
+xec_tile,cell_area_um2,3471.67
+xec_tile,core_area_um2,6725.46
+xec_tile,die_area_um2,7091.71
 xec_tile,excepted_endpoints,1068
 xec_tile,exceptions,12
-xec_tile,hold_slack_ns,-0.001542
+xec_tile,hold_slack_ns,0.001288
 xec_tile,max_delays_ns,11.176
 xec_tile,period_ns,1.176
-xec_tile,power_mw,9.44509
-xec_tile,setup_slack_ns,0.120392
+xec_tile,power_mw,9.19499
+xec_tile,setup_slack_ns,0.152839
 xec_tile,synth_cells,22859
 xec_tile,timed_endpoints,16221
-xec_tile,wire_length_um,244651
+xec_tile,wire_length_um,228023
