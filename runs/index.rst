@@ -25,12 +25,16 @@ tile-route-2       xec_tile     routed       +120.4    0         -1.5 (-1.5)  0 
 tile-eco-2         xec_tile     ECO, stopped n/a       n/a       n/a          n/a       562 (6th)    6,333
 cluster-route-4    xec_cluster  sign-off     +43.5     0         +0.1 (-321)  0         0            72,826
 cluster-route-5    xec_cluster  sign-off     +43.5     0         -0.2 (-315)  0         0            72,826
+tile-eco-3         xec_tile     ECO          +124.7    0         +1.3 (+1.1)  n/a       0 (3rd)      6,981
+tile-route-3       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
 ``cluster-grt-1.rst``, ``tile-route-1.rst`` and ``tile-signoff-1.rst`` (their slack is sign-off's; the hold in
 brackets is shift mode), ``tile-eco-1.rst`` (a repair on the routed tile, dropped after its detailed route
-broke) and ``tile-eco-2.rst`` (its cause, and a stage that routes only changed nets, stopped unconverged), ``cluster-cts-2.rst`` (the cluster's clock trees on the routed tile's views), ``cluster-route-2.rst`` and
+broke), ``tile-eco-2.rst`` (its cause, and a stage that routes only changed nets, stopped unconverged) and
+``tile-eco-3.rst`` (the ECO stage that make now runs at both levels, on a copy of tile-route-2, its figures from
+its own extraction), ``cluster-cts-2.rst`` (the cluster's clock trees on the routed tile's views), ``cluster-route-2.rst`` and
 ``cluster-signoff-1.rst``, and ``cluster-route-3.rst`` (a trial on the views of tile-route-1 that cleared
 the memory channel and rebuilt the grid and the top's clock branches; its slack is sign-off's). The DRC count is the detailed router's, after the pass named. Hold is at FF. The
 figures of cluster-grt-1 rest on views of the placed tile and are not a measurement; from cluster-cts-2 on, the
@@ -43,3 +47,5 @@ edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its 
 databases. ``cluster-route-4.rst`` records the cluster rebuilt on the views of tile-route-2, with its full sign-off run; its
 hold is the flat timing's at FF, and in brackets sign-off's in shift; ``cluster-route-5.rst`` the same with
 the west end's ring branch balanced in shift.
+``tile-route-3.rst`` records the tile signed off, with the trials to global route that set its scan enable tree,
+slew margin and core; its slack and hold are sign-off's, and its hold in brackets is shift mode.
