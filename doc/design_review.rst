@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5, and the layout
-runs added cases L1 to L4, which changed the floorplan, the clock structure or the grid. Each finding
+runs added cases L1 to L6, which changed the floorplan, the clock structure or the grid. Each finding
 below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The state column says whether that test or run exists and what it showed.
 
@@ -167,3 +167,20 @@ it. The state column says whether that test or run exists and what it showed.
      - M8 and M9 straps 2 um wide (the layers' widest) at a 5.2 um pitch over the whole cluster, M7 straps at
        5.4 um, and the channel's cells spread (L1).
      - Sign-off ir at the cluster: 1.27% on VSS and 1.29% on VDD (cluster-route-3).
+   * - L5
+     - A clock gate without a tree of its own drove its 32 ``clk_op`` registers through one delay buffer placed
+       beside the gate, 27 um from the registers at the outer edge, and 64 clock pins reached 75.6 ps of slew at
+       TT against 60 ps (tile-route-2).
+     - medium
+     - A delay buffer on a net of registers is placed at the registers' centre.
+     - Sign-off clocks check of the tile: 31.9 ps at TT on the worst clock pin (tile-route-3).
+   * - L6
+     - The routed tile filled 54.1% of its core against 52%. Repair had buffered ``scan_en`` to its 2,730 loads
+       with 233 small buffers, and repair on routed wires at a 24% slew margin added 1,236 buffers, 3% of the
+       area.
+     - medium
+     - ``scan_en`` gets a tree of its own (a buffer for each of 104 bins of flops and one for each of 13
+       columns), repair on routed wires aims 20% below the slew limit with the ECO stage after the route for
+       what extraction still puts over it, and the core takes the largest size within the die ceiling.
+     - ``scripts/targets.py`` on the routed tile: 52.1%; the tile's electrical check passes with the worst pin at
+       191.1 ps, after the ECO stage repaired 2 pins (tile-route-3).

@@ -12,10 +12,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # port budgets follow the tree
+# The SDC is read once the parasitics are estimated, because at_mean_arrival picks its reference register
+# from the arrivals at that moment. Read first, it chose one 11 ps later at FF than sign-off does, and the
+# operation inputs' hold cells were left out (up to -7.1 ps at FF in sign-off).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # timing repair
 # Setup is repaired at SS and hold at FF, shift paths included, because scan_en is free here. Gate cloning

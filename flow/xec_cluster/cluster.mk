@@ -23,7 +23,7 @@ cluster-route: $(CLUSTER)/routed.odb
 cluster-eco: $(CLUSTER)/eco.odb
 cluster-final: $(CLUSTER)/final.gds $(CLUSTER)/scan_chains.json
 cluster-report: $(CLUSTER)/report/summary.txt
-cluster-all: cluster-final cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout.png $(CLUSTER)/views.done
+cluster-all: cluster-final $(CLUSTER)/bumps.toml cluster-report $(CLUSTER)/final.png $(CLUSTER)/layout.png $(CLUSTER)/views.done
 
 # tile views
 # The cluster is built on the routed tile's views (tile-views). CI stops before the tile is routed, so

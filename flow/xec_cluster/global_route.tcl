@@ -6,8 +6,6 @@ foreach view_corner $repair_corners {
   read_liberty -corner $view_corner $tile_views/${tile}_$view_corner.lib
 }
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_constraints $flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,6 +15,11 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets on the routed estimate
+# The SDC is read after the parasitics, as at_mean_arrival picks its reference register from the arrivals.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
 report_worst_slack -max -digits 1 > $build/grt_slack_before_repair.txt
 report_worst_slack -min -digits 1 >> $build/grt_slack_before_repair.txt
 report_tns -digits 1 >> $build/grt_slack_before_repair.txt

@@ -12,8 +12,8 @@ read_db $build/final.odb
 # Sign-off holds scan_en by case analysis in every mode, so it is not left free here.
 unset test_pins_free
 set ::clock_tree_built 1
-read_constraints constraints/xec_cluster/$mode.sdc
 read_spef $build/final.spef
+read_constraints constraints/xec_cluster/$mode.sdc
 
 check_constraints $out.check_setup.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out.setup.txt
