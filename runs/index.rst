@@ -27,6 +27,7 @@ cluster-route-4    xec_cluster  sign-off     +43.5     0         +0.1 (-321)  0 
 cluster-route-5    xec_cluster  sign-off     +43.5     0         -0.2 (-315)  0         0            72,826
 tile-eco-3         xec_tile     ECO          +124.7    0         +1.3 (+1.1)  n/a       0 (3rd)      6,981
 tile-route-3       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
+cluster-route-6    xec_cluster  sign-off     +48.6     0         +6.1 (-267)  0         0 (7th)      73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -49,3 +50,5 @@ hold is the flat timing's at FF, and in brackets sign-off's in shift; ``cluster-
 the west end's ring branch balanced in shift.
 ``tile-route-3.rst`` records the tile signed off, with the trials to global route that set its scan enable tree,
 slew margin and core; its slack and hold are sign-off's, and its hold in brackets is shift mode.
+``cluster-route-6.rst`` records the cluster on the signed-off tile, with the first build on it whose sign-off found
+the operation inputs short of hold; its hold is the flat timing's at FF, and in brackets sign-off's in shift.

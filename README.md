@@ -6,39 +6,39 @@ cluster (`xec_cluster`) holds eight copies of one hardened tile (`xec_tile`) wit
 32-net broadcast bus between the tiles, four 256x64 SRAMs for the X plane of mapped memories, and a configuration
 ring. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) with 5% OCV.
 
-![routed cluster](runs/cluster-route-4.png)
+![routed cluster](runs/cluster-route-6.png)
 
 The picture shows the routed cluster with each tile's own cells: the lanes as vertical slices in alternating blues,
 the tile's shared logic in purple along its spine edge, the memory unit in orange between the SRAMs at the west
 end, the spine in red, and the operation inputs' hold buffers in olive along the outer edges.
 
-The design is **not signed off**. Both levels are routed and streamed to GDS and have had a full `signoff run
---record` in every mode. The tile ends SIGNOFF OPEN with hold (one scan path, 1.5 ps at FF) and clock-pin slew at
-TT open (`runs/tile-route-2.rst`). The cluster ends SIGNOFF OPEN with slack open on column 2's inputs in shift, a
-limit of the command's port-budget reference that the flat timing stands in for, and with its level check open on
-the tile's verdict (`runs/cluster-route-4.rst`, and `runs/cluster-route-5.rst` for the flow as it now stands). Only SIGNOFF PASS is signed off. Every miss stands in
+The tile is signed off: `signoff run --record` gives SIGNOFF PASS at `xec_tile` in every mode
+(`runs/tile-route-3.rst`). The design as a whole is **not signed off**. The cluster ends SIGNOFF OPEN, 29 checks passing, with
+slack open on column 2's inputs in shift, a limit of the command's port-budget reference that the flow's own flat
+timing stands in for (`runs/cluster-route-6.rst`). Only SIGNOFF PASS is signed off. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from the runs named (`runs/index.rst` has the table of runs), made with the flow as committed here (cluster-route-4 at `1feb2be`, cluster-route-5 with the ring branch's
-phase 0 fix after it); "flat timing" is `make flat-timing` on the final netlists and parasitics of both levels.
+Figures come from the runs named (`runs/index.rst` has the table of runs), made with the flow as committed here:
+tile-route-3 and cluster-route-6 at `b995bed`. "flat timing" is `make flat-timing` on the final netlists and
+parasitics of both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +120.4 ps; cluster +43.5 ps; flat +34.2 ps, all at SS | tile-route-2, cluster-route-5 |
-| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile -1.5 ps at FF on one scan path in every mode; cluster met in func and capture; flat -0.2 ps at FF in func on two operation inputs, +4.5 ps at FF and +29.4 ps at SS in shift over all four phases; sign-off reads -314.8 ps in shift on column 2's inputs (see Open) | tile-route-2, cluster-route-5 |
-| skew | 100 ps over every register of the cluster | 94.9 ps at SS and 67.9 ps at FF over 20,082 registers in func and capture; at most 80.7 ps over each phase in shift | flat timing, cluster-route-5 |
-| insertion delay | 595 ps from the corner pin (395 top, 200 tile) | 526.1 ps mean at SS; tile alone 192.3 ps | flat timing, tile-route-2 |
-| port budgets | operations 530 ps, memory 470 ps, results 590 ps, ring 40% | met in func and capture at every corner, port registers within the clocks check's spread | cluster-route-4 |
-| SLVT share | at most 28% of instances | tile 1.93%; cluster 1.91% of 216,792 placed cells, tiles included | `make targets` on tile-route-2, cluster-route-4 |
-| tile utilization | 52% of the routed tile | 54.1% routed, 48.4% placed | tile-route-2 |
-| outline | tile at most 7,100 um2, cluster at most 74,000 um2 | tile 101.79 x 68.58 um (6,981 um2); cluster 476.55 x 152.82 um (72,826 um2) | tile-route-2, cluster-route-4 |
-| channels | at most 10 um | widest 9.720 um | `make targets` on cluster-route-4 |
-| static IR drop | 3% at 1.25 times the workload: 0.4% tile, 2.0% top | tile 0.29% (VDD), 0.31% (VSS) at 9.45 mW; cluster 1.28% (VDD), 1.11% (VSS) at 94.7 mW, SRAMs at 3 mW each; in shift: tile 0.109%, cluster 0.375% | tile-route-2, cluster-route-4, `make ir-shift` |
+| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +152.8 ps; cluster +48.6 ps; flat -11.6 ps at SS in func and capture on two scan inputs of tile n3 (see Open), +252.5 ps at FF | tile-route-3, cluster-route-6 |
+| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile +1.3 ps at FF in every mode; cluster +6.1 ps at FF in func and capture; flat +6.1 ps at FF and +26.4 ps at SS in func and capture, +6.4 ps at FF in shift over all four phases; sign-off reads -267.4 ps in shift on column 2's inputs (see Open) | tile-route-3, cluster-route-6 |
+| skew | 100 ps over every register of the cluster | 99.4 ps at SS and 78.3 ps at FF over the clk_core registers in func and capture; at most 86.1 ps over each phase in shift at SS | flat timing, cluster-route-6 |
+| insertion delay | 595 ps from the corner pin (395 top, 200 tile) | 559.5 ps mean at SS; tile alone 189.9 ps | flat timing, tile-route-3 |
+| port budgets | operations 530 ps, memory 470 ps, results 590 ps, ring 40% | met in func and capture at every corner, port registers within the clocks check's spread | cluster-route-6 |
+| SLVT share | at most 28% of instances | tile 2.00%; cluster 1.91% of 219,400 placed cells, tiles included | `make targets` on tile-route-3, cluster-route-6 |
+| tile utilization | 52% of the routed tile | 52.1% routed | tile-route-3 |
+| outline | tile at most 7,100 um2, cluster at most 74,000 um2 | tile 102.60 x 69.12 um (7,091.7 um2); cluster 479.952 x 153.900 um (73,864.6 um2) | tile-route-3, cluster-route-6 |
+| channels | at most 10 um | widest 9.720 um | `make targets` on cluster-route-6 |
+| static IR drop | 3% at 1.25 times the workload: 0.4% tile, 2.0% top | tile 0.334% (VDD), 0.317% (VSS) at 9.19 mW; cluster 1.37% (VDD), 1.12% (VSS) at 93.8 mW, SRAMs at 3 mW each; in shift: tile 0.100%, cluster 0.373% | tile-route-3, cluster-route-6, `make ir-shift` |
 | throughput | 8 x LANES = 128 operations per cycle | 128 (`FIGURE ops_per_cycle` of the workload run) | bench |
-| tile cells | planned 24,000 | 25,882 routed, taps aside | tile-route-2 |
-| top cells | planned 13,000 | 9,732 routed, taps aside, of them 1,783 hold buffers | cluster-route-4 |
+| tile cells | planned 24,000 | 25,383 routed, taps aside | tile-route-3 |
+| top cells | planned 13,000 | 16,332 routed, taps aside, of them 8,404 hold buffers | cluster-route-6 |
 
 The lane count is 16, the value whose placed tile comes nearest the planned 24,000 cells (`runs/lanes.rst`). The
 top's own logic needs few cells (2,264 synthesized); most of its routed cells are port buffers and the short hold
@@ -97,24 +97,27 @@ ScanDEF held to the scan flush, IR results of both modes, and a read-back of eac
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Column 2's operation and scan inputs miss hold in shift at the cluster's sign-off (-314.8 ps at SS). Phase 2
+- Column 2's operation and scan inputs miss hold in shift at the cluster's sign-off (-267.4 ps at SS). Phase 2
   clocks no register at the top, and the command's `at_mean_arrival` leaves the hardened tiles' registers out of
   its mean, so their budget has no reference register and counts from the clock's source. A shift-mode exception,
   proved by `scripts/shift_exception_proof.py`, is refused by the command as a clocked port's hold cut. The row
   starts with `tool:`, and the flat timing, which counts the budget from the registers' own mean arrival and
-  meets hold in every phase, stands in for it.
-- The tile: hold at FF misses by 1.5 ps on one scan path, and 64 register clock pins reach 75.6 ps of slew at TT
-  against 60 ps, behind one delay buffer that drives a clock gate's 32 registers (`runs/tile-route-2.rst`).
-- The routed tile fills 54.1% of its core against 52%. At 52% its 3,579 um2 of cells would need about
-  7,250 um2 of die, over the 7,100 um2 ceiling, so the cells must shrink first (the slew repair added 1,236
-  buffers).
-- The flat timing misses hold at FF by 0.2 ps on two operation inputs of column 1's tiles, which sign-off meets on
-  the tile's views; the cluster repairs those inputs to 3 ps of margin on the views (`runs/cluster-route-5.rst`).
-- The ECO stage on a routed database is not in the flow yet: an incremental route of the changed nets did not
-  converge (`runs/tile-eco-2.rst`, which also gives the cause of `tile-eco-1`'s markers).
+  meets hold in every phase, stands in for it. The row was tried again with signoff 1.6d, whose `sdc.tcl` still
+  leaves block instances out of the mean.
+- The flat timing misses setup at SS by 11.6 ps in func and capture from `scan_in[12]` to a configuration
+  register of tile n3 (its SI pin, which `scan_en` blocks in those modes), through two of the tile's own hold
+  cells; sign-off meets the input on the tile's views with +52.0 ps (`runs/cluster-route-6.rst`).
+- The cluster's hold repair runs in one session at SS and FF, where `at_mean_arrival` takes one reference for
+  both corners, and put 8,404 cells on the inputs where sign-off's miss of the first build on this tile asked for
+  far fewer (`runs/cluster-route-6.rst`). A hold pass on the fast corner alone is the next fix.
+- The ECO stage (`flow/NAME/eco.tcl`, `runs/tile-eco-3.rst`) steps the detailed router through an interface
+  that OpenROAD does not document (`detailed_route -single_step_dr`, `drt::step_dr`). The tile's `eco.tcl` and
+  `report.tcl` still read the SDC before the SPEF, so their port budgets take a reference register chosen
+  without parasitics; the tile's sign-off passes regardless, and the order is to follow the cluster's with the
+  next tile build.
 - Mutants: 30 of 30 caught over all modules, 18 of 20 in control logic. The two survivors are clock-gate enables
   stuck on, whose registers are read only under a separate valid bit, so they change only power. The shift run
   (`+test=scan_shift`) is an extra bench, because it holds only before scan stitching: on the final netlist the
   top's registers take scan data in shift.
-- The hand-off (`make handoff`) and its read-back checks are built (`runs/handoff-1.rst`, on the previous
-  databases); release 1.0 has not been run.
+- Release 1.0 has not been run: one `make signoff` from a clean checkout, `make handoff` and `signoff run
+  --release` at each level are still to come.
