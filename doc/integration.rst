@@ -7,18 +7,21 @@ its 32 bus nets east to the next cluster. It is clocked from the chip spine at i
 bumps over its whole area. Ports and their cycle-level behaviour are given in the interface document, and the
 functional rules in the specification.
 
-The design is not signed off. Both levels end SIGNOFF OPEN, the tile in the full sign-off run of tile-route-2
-and the cluster, built on that tile, in that of cluster-route-4. Every miss is on the pending list with its
-figure (see Open items). Each figure below names the run that measured it. The hand-off handoff-2 is collected
-from these two runs, while handoff-1 held the earlier tile of tile-route-1 and cluster of cluster-route-2.
+The tile is signed off. Its full sign-off run in tile-route-3 ends SIGNOFF PASS with 27 checks passed. The cluster,
+rebuilt on that tile in cluster-route-6, is not signed off. Its full sign-off run ends SIGNOFF OPEN with 29 checks
+passed and the slack check open, on the pending list's row for the sign-off command's limit (see Open items). Each
+figure below names the run that measured it. Figures of cluster-route-4 and cluster-route-5 were measured on the
+tile of tile-route-2. The hand-off handoff-2 is collected from tile-route-2 and cluster-route-4, while handoff-1
+held the earlier tile of tile-route-1 and cluster of cluster-route-2.
 
 Outline and pins
 ----------------
 
-The cluster of cluster-route-4 is 476.55 x 152.82 um (72,826 um2), and the tile of tile-route-2 101.79 x
-68.58 um (6,981 um2). The tile's floorplan sizes its core for the routed cells at 52%, as the specification's
-section Sizes and margins from the runs derives. The outlines locked at RTL freeze are ceilings of 7,100 um2 for
-the tile and 74,000 um2 for the cluster.
+The tile of tile-route-3 is 102.60 x 69.12 um (7,091.7 um2), and its routed cells fill 52.1% of the core. The
+cluster of cluster-route-6, built on that tile, is 479.952 x 153.900 um (73,864.6 um2). The tile's core is the
+largest of whole row pairs whose die stays within the ceiling, as the specification's section Sizes and margins
+from the runs derives. The outlines locked at RTL freeze are ceilings of 7,100 um2 for the tile and 74,000 um2 for
+the cluster.
 
 The tiles stand in two rows of four, the north row upright (R0) and the south row mirrored about the spine axis
 (MX), so that both rows face the spine with their spine edges. The SRAMs stand at the west end. The tiles route
@@ -74,7 +77,7 @@ The chip must deliver these clocks at the corner pins:
 clock          period                    at the pin
 ============== ========================= ===========================================================================
 ``clk_core``   1.176 ns (850 MHz at SS)  rising edge active, early enough that the cluster's registers, reached a
-                                         mean 526.1 ps later at SS and 359.3 ps later at FF (cluster-route-4,
+                                         mean 559.5 ps later at SS and 389.2 ps later at FF (cluster-route-6,
                                          flat timing), are clocked with the registers of the neighbouring partitions
 ``clk_ring``   10 ns or longer           asynchronous to ``clk_core``
 ``clk_scan``   1.25 ns in shift          parked low in func and capture
@@ -96,16 +99,19 @@ item                                            SS             FF             ru
 =============================================== ============== ============== ==================================
 corner pin to the tiles' ``clk_core`` pins      325.4 to 339.2 224.0 to 233.7 cluster-route-4, extracted
                                                 ps             ps             parasitics
-tile pin to the tile's registers, mean          192.3 ps       127.6 ps       tile-route-2
-corner pin to every register, mean              526.1 ps       359.3 ps       cluster-route-4, flat timing
-spread over the 20,082 ``clk_core`` registers   94.9 ps        67.8 ps        cluster-route-4, flat timing
+tile pin to the tile's registers, mean          189.9 ps       123.6 ps       tile-route-3
+corner pin to every register, mean              559.5 ps       389.2 ps       cluster-route-6, flat timing
+spread over the 20,082 ``clk_core`` registers   99.4 ps        78.3 ps        cluster-route-6, flat timing
 =============================================== ============== ============== ==================================
 
-The spread meets its 100 ps in func and capture at SS and FF. The earliest registers are the result registers
-of lane 11 in tiles n0 and s0 (490.2 ps at SS), and the latest the configuration registers of tiles n1 and s1
-(585.0 ps). The top's 466 registers arrive at a mean 530.1 ps at SS, within the tiles' range.
+The tile of tile-route-3 clocks its 2,664 clock pins within 60.2 ps of each other (sign-off). The first row
+was measured with the tile of tile-route-2 and has not been measured again for cluster-route-6.
 
-In shift, each phase spreads over at most 80.7 ps at SS and 57.1 ps at FF (cluster-route-5, flat timing). The
+The spread meets its 100 ps in func and capture at SS and FF, with 0.6 ps to spare at SS. The earliest register is
+a result register of lane 9 in tile n0 (518.3 ps at SS), and the latest a configuration register of tile s2
+(617.7 ps). The top's 466 registers arrive at a mean 538.7 ps at SS, within the tiles' range (cluster-route-6).
+
+In shift, each phase spreads over at most 86.1 ps at SS and 59.3 ps at FF (cluster-route-6, flat timing). The
 west end's ring branch takes phase 0 through a buffer of its own, delayed to column 0's tiles; taken from the core
 branch's net, it had arrived about 95 ps early and spread phase 0 over 113.0 ps (cluster-route-4).
 
@@ -135,13 +141,13 @@ ports                                direction  budget            meaning
                                                                   by one period of the reset's own clock
 ==================================== ========== ================= ==============================================
 
-In cluster-route-4 every budget is met in func and capture at every corner, and the worst setup slack is
-+43.5 ps, from tile s3 to ``scan_out[15]``. In shift the 1,056 operation inputs and 4 scan inputs of column 2 miss
-hold by up to 314.8 ps at SS (cluster-route-5). Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the
-tiles' registers out of the mean, so the budget of those inputs has no reference register and is counted from the
-clock's source. The flat timing, which counts every budget from the registers' own mean arrival, meets hold in
-all four phases of shift, column 2's inputs included (+29.7 ps at SS, +4.5 ps at FF). No other port misses in
-shift.
+In cluster-route-6 every budget is met in func and capture at every corner, and the worst setup slack is +48.6 ps,
+from tile s3 to ``scan_out[15]``. In shift the 1,056 operation inputs and 4 scan inputs of column 2 miss hold by up
+to 267.4 ps at SS. Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the tiles'
+registers out of the mean, so the budget of those inputs has no reference register and is counted from the clock's
+source. The flat timing, which counts every budget from the registers' own mean arrival, meets hold in all four
+phases of shift, column 2's inputs included (+26.4 ps at SS, +6.4 ps at FF, cluster-route-6). No other port misses
+in shift.
 
 Neighbours
 ----------
@@ -228,9 +234,9 @@ chains       phase      flops   lockups output   content
 
 The cluster holds 21,780 scan cells, nine of them lockup latches, and the tile 2,664 in four chains of 666, 666,
 666 and 665 flops. The scan flush passes through all 19 chains with 177,863 bits checked and no miss, the mode
-changes with every clock parked included (cluster-route-4), and through the tile's four chains with 18,798 bits
-and no miss (tile-route-2). Both flushes were repeated on the hand-off netlists in handoff-2. No test tool has read the chain tables or the ScanDEF, which gives lockup latches
-``BITS 0``.
+changes with every clock parked included (cluster-route-6), and through the tile's four chains with 18,798 bits
+and no miss (tile-route-3). Both flushes were also repeated on the hand-off netlists in handoff-2. No test tool
+has read the chain tables or the ScanDEF, which gives lockup latches ``BITS 0``.
 
 Power
 -----
@@ -248,15 +254,15 @@ Currents at SS (0.63 V) follow from the power of the runs:
 ================================================ ========== ============== ====================================
 load                                             power      current a rail run
 ================================================ ========== ============== ====================================
-cluster, sustained workload                      94.7 mW    150 mA         cluster-route-4
-cluster, 1.25 times the workload                 118.4 mW   188 mA         cluster-route-4, scaled
-cluster, shift, every flop on its 200 MHz phase  41.10 mW   65 mA          cluster-route-4 (``make ir-shift``)
-each tile, sustained workload                    9.45 mW    15.0 mA        tile-route-2
-each tile, shift                                 4.89 mW    7.8 mA         tile-route-2 (``make ir-shift``)
+cluster, sustained workload                      93.8 mW    149 mA         cluster-route-6
+cluster, 1.25 times the workload                 117.2 mW   186 mA         cluster-route-6, scaled
+cluster, shift, every flop on its 200 MHz phase  39.25 mW   62 mA          cluster-route-6 (``make ir-shift``)
+each tile, sustained workload                    9.19 mW    14.6 mA        tile-route-3
+each tile, shift                                 4.61 mW    7.3 mA         tile-route-3 (``make ir-shift``)
 each SRAM                                        3 mW       4.8 mA         the power set in sign-off
 ================================================ ========== ============== ====================================
 
-At the workload the VDD and the VSS bumps carry 10.0 mA each on average, and 12.5 mA at 1.25 times the
+At the workload the VDD and the VSS bumps carry 9.9 mA each on average, and 12.4 mA at 1.25 times the
 workload. No run reports the current of each bump.
 
 The static drop allowed at 1.25 times the workload is 3%. As the drop of a linear grid scales with the current,
@@ -266,12 +272,12 @@ grid from the bumps to the tiles' pins. The two add at every tile.
 ===================================== ============ ============ ===============================================
 level and rail                        share        measured     run
 ===================================== ============ ============ ===============================================
-tile, VDD                             0.4%         0.290%       tile-route-2
-tile, VSS                             0.4%         0.311%       tile-route-2
-tile, shift, worst rail (VSS)         0.4%         0.109%       tile-route-2 (``make ir-shift``)
-cluster, VDD                          2.0%         1.28%        cluster-route-4
-cluster, VSS                          2.0%         1.11%        cluster-route-4
-cluster, shift, worst rail (VSS)      2.0%         0.375%       cluster-route-4 (``make ir-shift``)
+tile, VDD                             0.4%         0.334%       tile-route-3
+tile, VSS                             0.4%         0.317%       tile-route-3
+tile, shift, worst rail (VSS)         0.4%         0.100%       tile-route-3 (``make ir-shift``)
+cluster, VDD                          2.0%         1.37%        cluster-route-6
+cluster, VSS                          2.0%         1.12%        cluster-route-6
+cluster, shift, worst rail (VSS)      2.0%         0.373%       cluster-route-6 (``make ir-shift``)
 ===================================== ============ ============ ===============================================
 
 On the grids of tile-route-2 and cluster-route-4 the top's drop at a tile's supply pins and the tile's own worst
@@ -318,37 +324,46 @@ above are those of handoff-1.
 Open items
 ----------
 
-Every miss of sign-off or of the project's own checks stands in ``signoff/pending`` with its figure:
+The misses of sign-off and of the project's own checks, with their figures:
 
 ====================== ============================================================ ===============================
 item                   figure                                                       run
 ====================== ============================================================ ===============================
-tile slack             hold at FF misses by 1.5 ps in every mode on one scan path,  tile-route-2
-                       ``g_lane[11].u_lane.rd_operands[7]`` to the SI pin of
-                       ``g_lane[12].u_lane.rd_operands[0]``
-tile clocks            64 register clock pins at up to 75.6 ps of slew at TT        tile-route-2
-                       against 60 ps, the worst in the ``clk_op`` group of lane 7
-cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-5
-                       hold in shift by up to 314.8 ps at SS, a limit of the
+cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-6
+                       hold in shift by up to 267.4 ps at SS, a limit of the
                        sign-off command
-flat hold              two operation inputs of column 1 miss hold at FF by 0.2 ps   cluster-route-5, flat timing
-                       in the flat timing; sign-off meets them on the tile's views
-utilization            the routed tile fills 54.1% of its core against 52%          tile-route-2
+flat setup             the SI pins of two registers of tile n3 miss setup at SS by  cluster-route-6, flat timing
+                       up to 11.6 ps in func and capture
+                       (``u_config.configuration[96]`` and
+                       ``u_exchange.bus_out[6]``, 15.4 ps in all); sign-off meets
+                       them on the tile's views
 ====================== ============================================================ ===============================
 
-The cluster's ``levels`` check also stays open while the tile's own sign-off is open.
+The flat timing of cluster-route-6 meets hold in every mode, at +6.1 ps at FF in func and capture, where that of
+cluster-route-5 had missed it by 0.2 ps on two operation inputs of column 1. The cluster's flow now repairs hold to
+6 ps, and its repair, ECO and report sessions read the SDC after the parasitics, as sign-off does, because
+``at_mean_arrival`` takes its reference register from the arrivals present when the SDC is read. The repair added
+8,404 hold buffers (cluster-route-6), against 1,783 in cluster-route-4.
 
-A ``clk_op`` group is driven by one delay BUFx12 beside its gate, and needs a tree or a stronger driver, delayed
-again to the core tree's mean. The cluster's slack row is a limit of ``at_mean_arrival``. A shift-mode exception
-on column 2's inputs, proved by ``scripts/shift_exception_proof.py``, is refused by sign-off as a clocked port's
-hold (``port_hold``), and the flat timing, which meets that hold, stands in for it. Phase 0 needs a phase net of
-its own for the west end's ring branch, delayed as phase 0's column branch is, which has not been built. The slew
-repair at global route added 1,236 buffers that the tile's core was not sized for, and at 52% the tile's
-3,579 um2 of cells would need a die of about 7,250 um2, over the 7,100 um2 ceiling, so the cells must shrink
-before the core can grow.
+The tile's rows of slack, clocks and utilization are closed, and the tile of tile-route-3 passes sign-off. Its
+worst hold at FF is +1.3 ps in every mode, on the scan path from ``g_lane[9].u_lane.entries[5]`` to
+``u_exchange.remote_nets[16]``, its worst clock pin has 31.9 ps of slew at TT against 60 ps, and its routed cells
+fill 52.1% of the core. The cluster's ``levels`` check passes on it (cluster-route-6).
 
-The rebuilt levels close the items of the earlier ones. The cluster of cluster-route-4 routes with no marker and
-passes sign-off's routing, drc, lvs, electrical, clocks and ir checks, port register skew and clock-pin slew
-included. The tile of tile-route-2 passes its electrical and ir checks and meets output hold in shift
-(``ring_out`` +41.7 ps at FF). The flat timing meets the clock spread in func and capture and hold in every mode,
-the ``ring_update`` synchronizer included.
+The ``clk_op`` registers of a lane had hung on one delay BUFx12 beside their clock gate. A delay buffer that drives
+a net of registers is now placed at the registers' centre. ``scan_en`` has a tree of its own from placement on, and
+the repair on routed wires aims 20% below the slew limit instead of 24%, so the routed cells fit the core of 124
+row pairs at 52.1%. The tile's flow repairs hold to 5 ps. make runs the ECO stage of tile-eco-3 between the
+detailed route and the final stage at both levels. It repairs on the extracted parasitics what the flow's estimate
+left, and routes only the nets that it changed. In tile-route-3 it repaired 2 pins over the slew limit with one
+buffer and found no hold miss.
+
+The cluster's slack row is a limit of ``at_mean_arrival``. A shift-mode exception on column 2's inputs, proved
+by ``scripts/shift_exception_proof.py``, is refused by sign-off as a clocked port's hold (``port_hold``), and
+the flat timing, which meets that hold, stands in for it.
+
+The rebuilt levels close the items of the earlier ones. The cluster of cluster-route-6 routes with no marker and
+passes sign-off's routing, drc, lvs, electrical, clocks, ir and levels checks, port register skew and clock-pin
+slew included (45.0 ps at TT). The tile of tile-route-3 passes every check of sign-off that applies to it, and
+meets output hold in shift at +43.6 ps at FF (``scan_out[3]``). The flat timing of cluster-route-6 meets the clock
+spread in func and capture and hold in every mode.

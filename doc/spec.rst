@@ -469,24 +469,41 @@ The estimates above are replaced here by the figures of the runs.
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's core holds its routed cells at 52% utilization. The first placed tile was sized from its scan netlist
-alone, 93.96 x 62.64 um, and placed at 52.9% (tile-place-1). The clock tree of 646 cells, 801 hold buffers and
-repair then brought the routed tile of tile-route-1 to 58.2% (tile-signoff-1). Its 25,276 cells take 3,462 um2,
+The tile's core is sized for its routed cells at 52% utilization. The first placed tile was sized from its scan
+netlist alone, 93.96 x 62.64 um, and placed at 52.9% (tile-place-1). The clock tree of 646 cells, 801 hold buffers
+and repair then brought the routed tile of tile-route-1 to 58.2% (tile-signoff-1). Its 25,276 cells take 3,462 um2,
 0.137 um2 on average against the 0.1 um2 of the first estimate, and 3,485 um2 with the taps.
 
-At 52%, 3,485 um2 of cells needs 6,702 um2 of core. A 3:2 rectangle of that area is 66.84 um high, and the
-height is rounded to whole pairs of 0.27 um rows, here 124 pairs. That gives a core of 100.44 x 66.96 um.
+The core is a 3:2 rectangle of whole pairs of 0.27 um rows inside a 1.08 um core margin. With 124 pairs it is
+100.44 x 66.96 um (6,725.5 um2), and the die 102.60 x 69.12 um (7,091.7 um2). With 125 pairs the die would be
+103.41 x 69.66 um (7,203.5 um2), over the 7,100 um2 locked at RTL freeze, so 124 pairs is the largest core
+within the ceiling. The routed tile of tile-route-3 holds 3,500.7 um2 of cells with the taps, which fills 52.1%
+of that core (``scripts/targets.py``). At exactly 52% these cells would need 6,732 um2.
 
-The floorplan makes the same estimate before any cell is placed. It takes the scan netlist's 3,116.9 um2 with
-its port buffers and adds 10.3%, the growth to the routed area in tile-route-1 (11.1%) less the 0.8% by which the
-clock tree of tile-cts-2 (372 buffers) is smaller than that run's. With the taps this rounds to 123 row pairs, a
-core of 99.63 x 66.42 um, and with the 1.08 um core margin a die of 101.79 x 68.58 um (6,981 um2), under the
-7,100 um2 locked at RTL freeze.
+The floorplan makes the estimate before any cell is placed. It takes the scan netlist's 3,116.9 um2 with its port
+buffers, adds 12% for the growth to the routed tile (``routed_growth``) and then the taps, and rounds the 3:2
+rectangle at 52% to the nearest row pair, which is 124 pairs. It plans 52.4% routed, where tile-route-3 reached
+52.1%.
 
-The routed tile of tile-route-2 fills 54.1% of that core, 3,579 um2 in 25,882 cells besides the taps, because
-the slew repair at global route added 1,236 buffers that the growth setting does not hold. At 52% these cells
-would need a die of about 7,250 um2, over the 7,100 um2 ceiling, so the cells must shrink before the core can
-grow.
+The routed tile of tile-route-2 had filled 54.1% of a core of 123 row pairs (99.63 x 66.42 um), 3,579 um2 in
+25,882 cells, and at 52% would have needed a die of about 7,250 um2. Two changes shrink the routed cells enough
+for the core at the ceiling. ``scan_en``, which reaches 2,730 pins, takes a tree of its own at placement: a
+BUFx4f at the centre of each of the 104 occupied bins of a 13 x 9 grid and a BUFx6f for each column. Before it,
+repair had buffered the net with 233 small buffers that left 400 slew misses at global route. The repair on
+routed wires aims 20% below the slew limit instead of 24%, and the ECO stage repairs the pins that extraction
+still puts over it. The trials to global route of tile-route-3, on the core of 124 pairs, measured both:
+
+======================================= ======================= =============== ========================
+trial                                   over the slew limit,    repair buffers  cells at global route
+                                        first repair round
+======================================= ======================= =============== ========================
+24% margin, no ``scan_en`` tree         723                     1,109           3,572 um2 (53.1%)
+24% margin, ``scan_en`` tree            316                     1,020           3,526 um2 (52.4%)
+20% margin, ``scan_en`` tree            316                     879             3,501 um2 (52.1%)
+======================================= ======================= =============== ========================
+
+The last is the flow of tile-route-3, whose routed tile holds 25,383 cells besides the taps, 3,930 of them
+repair buffers (424.1 um2), against 4,347 (496.2 um2) in tile-route-2.
 
 Cluster outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,42 +528,52 @@ outer strips                  2.97 um    2.97 um          the operation inputs' 
 SRAM to tile                  1.62 um    1.856 um         the macros' halos
 ============================= ========== ================ ==================================================
 
-The figures as placed are those of cluster-route-4, whose widest channel is the spine's 9.72 um against the
-10 um limit (``make targets``). The west end is 2 x 16.72 um of SRAM, the memory channel and the 1.856 um to the
-tiles, 44.928 um on the grid. With the tile of tile-route-2 (101.79 x 68.58 um), the column pitch is 106.704 um,
-and the cluster is 44.928 + 3 x 106.704 + 101.79 + 9.72 = 476.55 um wide and 2 x 2.97 + 2 x 68.58 + 9.72 =
-152.82 um high, 72,826 um2 against the 74,000 um2 locked at RTL freeze (cluster-route-4).
+The figures as placed are those of cluster-route-4, whose widest channel is the spine's 9.72 um against the 10 um
+limit (``make targets``). The west end is 2 x 16.72 um of SRAM, the memory channel and the 1.856 um to the tiles,
+44.928 um on the grid. With the tile of tile-route-3 (102.60 x 69.12 um), the column pitch is the tile and its
+5.0 um gap rounded to the grid, 107.568 um, and the cluster is 44.928 + 3 x 107.568 + 102.60 + 9.72 = 479.952 um
+wide and 2 x 2.97 + 2 x 69.12 + 9.72 = 153.90 um high, 73,864.6 um2 against the 74,000 um2 locked at RTL freeze
+(cluster-route-6). With the tile of tile-route-2 (101.79 x 68.58 um) it had been 476.55 x 152.82 um
+(cluster-route-4).
 
 The memory channel is wide enough once its cells stay where global placement puts them. In cluster-route-2 the
 legalizer had packed the memory unit into the channel's two ends, and the router left 775 of its 782 markers there.
 On the larger tile the legalizer did so already at placement, so the placement regions are removed right after
 global placement, and cluster-route-4 routed with no marker in four passes. The outer strips hold the hold buffers
-of the operation inputs and routed clean (1,783 hold buffers in all in cluster-route-4).
+of the operation inputs and routed clean (1,783 hold buffers in all in cluster-route-4, 8,404 in
+cluster-route-6).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The 595 ps from the corner pin are split as 395 ps for the top's tree, from the pin to the tiles' clock pins, and
-200 ps for the tile's tree, from its pin to its registers. The tile's share is set by its 2,664 registers behind
-67 clock gates. With LVT buffers its tree took 243 ps, and with SLVT buffers 208.8 ps (tile-route-1). The tree
-of tile-route-2 takes 192.3 ps, with ICGx4 gates, 372 buffers and every branch without a tree of its own delayed
-to the core tree's mean. The top's share is set by the trunk from the southwest corner along the spine to the far
-column taps.
+200 ps for the tile's tree, from its pin to its registers. The tile's share is set by its 2,664 registers behind 67
+clock gates. With LVT buffers its tree took 243 ps, and with SLVT buffers 208.8 ps (tile-route-1). The tree of
+tile-route-2 took 192.3 ps, with ICGx4 gates, 372 buffers and every branch without a tree of its own delayed to the
+core tree's mean. That of tile-route-3 takes 189.9 ps with 365 buffers, and a delay buffer that drives a net of
+registers stands at their centre, so the worst clock pin has 31.9 ps of slew at TT and every register is clocked
+within 60.2 ps of the others (sign-off). The top's share is set by the trunk from the southwest corner along the
+spine to the far column taps.
 
 =================================== ========= ================ ================ ===================================
 part                                budget    SS               FF               run
 =================================== ========= ================ ================ ===================================
 corner pin to the tiles' pins       395 ps    325.4 to 339.2   224.0 to 233.7   cluster-route-4, extracted
                                               ps               ps               parasitics
-tile pin to the tile's registers    200 ps    192.3 ps         127.6 ps         tile-route-2
-corner pin to every register, mean  595 ps    526.1 ps         359.3 ps         cluster-route-4, flat timing
+tile pin to the tile's registers    200 ps    189.9 ps         123.6 ps         tile-route-3
+corner pin to every register, mean  595 ps    559.5 ps         389.2 ps         cluster-route-6, flat timing
 =================================== ========= ================ ================ ===================================
 
-The two parts agree with the flat figure, as the tiles' registers arrive at a mean 526.0 ps at SS in the flat
-timing, which less the tile's 192.3 ps leaves 333.7 ps for the top, against a mean of 332.1 ps at the tiles'
-pins. The top's tree thus uses about 334 of its 395 ps and the tile 192 of its 200 ps, and 69 ps of the 595 ps
-remain at SS. The flow's estimate of the top's tree on estimated parasitics put the tiles' pins at a mean
-408.3 ps (cluster-route-4), about 76 ps above the extracted figure.
+The first row was measured on cluster-route-4, which holds the tile of tile-route-2, whose tree took 192.3 ps at SS
+and 127.6 ps at FF. In that run the two parts agree with the flat figure, as the tiles' registers arrive at a mean
+526.0 ps at SS in the flat timing, which less the tile's 192.3 ps leaves 333.7 ps for the top, against a mean of
+332.1 ps at the tiles' pins. The top's tree thus uses about 334 of its 395 ps and the tile 192 of its 200 ps, and
+69 ps of the 595 ps remain at SS. The flow's estimate of the top's tree on estimated parasitics put the tiles' pins
+at a mean 408.3 ps (cluster-route-4), about 76 ps above the extracted figure.
+
+On the tile of tile-route-3 the tiles' registers arrive at a mean 560.0 ps at SS in the flat timing of
+cluster-route-6, which less the tile's 189.9 ps leaves 370.1 ps for the top. The mean over every register is
+559.5 ps, so 35.5 ps of the 595 ps remain at SS, and the spread is 99.4 ps against its 100 ps.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -554,42 +581,50 @@ Static IR drop
 The drop of a linear grid scales with the current it carries. A 3% drop at 1.25 times the workload's power is
 therefore 3% / 1.25 = 2.4% at the workload's own power. It is shared as 0.4% in the tile, from its M6 pins to its
 cells, and 2.0% in the cluster's grid, from the bumps to the tiles' pins, and 0.4% + 2.0% = 2.4%. At 0.63 V the
-shares are 2.52 mV and 12.6 mV. The tile draws 9.45 mW at the workload (tile-route-2) and the cluster 94.7 mW
-(cluster-route-4).
+shares are 2.52 mV and 12.6 mV. The tile draws 9.19 mW at the workload (tile-route-3) and the cluster 93.8 mW
+(cluster-route-6).
 
 =================================== ========= ========= ========= =================================================
 grid                                share     VDD       VSS       run
 =================================== ========= ========= ========= =================================================
-tile                                0.4%      0.290%    0.311%    tile-route-2
-cluster                             2.0%      1.28%     1.11%     cluster-route-4
+tile                                0.4%      0.334%    0.317%    tile-route-3
+cluster                             2.0%      1.37%     1.12%     cluster-route-6
 =================================== ========= ========= ========= =================================================
 
-The tile's straps run from edge to edge, 20 M5 pairs at 5.226 um and 14 M6 pairs at 5.056 um, because with a
-fixed offset the worst cells of tile-route-1 lay along the north edge, beyond the last pair of M6 straps. The
-worst drops of tile-route-2 lie inside the core. The cluster's M8 and M9 straps are 2 um wide and its M7 straps
-at a 5.4 um pitch, as first built in cluster-route-3. Added at each tile, the drops of the two levels
+The tile's straps run from edge to edge, 20 M5 pairs at 5.226 um and 14 M6 pairs at 5.056 um, because with a fixed
+offset the worst cells of tile-route-1 lay along the north edge, beyond the last pair of M6 straps. In tile-route-3
+the worst drop on VDD, 2.10 mV, is at a ``clk_op`` delay buffer among its registers at the north edge (41.202,
+66.69 um), and the worst on VSS, 1.99 mV, at (81.918, 8.64 um). The cluster's M8 and M9 straps are 2 um wide and
+its M7 straps at a 5.4 um pitch, as first built in cluster-route-3. Added at each tile, the drops of the two levels
 (tile-route-2, cluster-route-4) reach at most 1.301% at 1.25 times the workload, on VSS at tile n0, against 3%
 (handoff-2).
 
 Uncertainty and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setup is timed with 35 ps of uncertainty on every clock at both levels, and 5% OCV on cell and net delays each
-way. The SRAM has one Liberty view for every corner, so its cells take 10% each way. With these, setup closes at
-+120.4 ps in the tile (tile-route-2), +43.5 ps in the cluster (cluster-route-4) and +34.2 ps in the flat timing
-at SS (cluster-route-4).
+Setup is timed with 35 ps of uncertainty on every clock at both levels, and 5% OCV on cell and net delays each way.
+The SRAM has one Liberty view for every corner, so its cells take 10% each way. With these, setup closes at
++152.8 ps in the tile (tile-route-3) and +48.6 ps in the cluster (cluster-route-6). The flat timing of
+cluster-route-6 misses setup at SS by up to 11.6 ps on the SI pins of two registers of tile n3, where that of
+cluster-route-4 had closed at +34.2 ps.
 
 Hold is timed with 8 ps of uncertainty at the cluster and 14 ps in the tile. Flat timing, which follows the
 extracted clock to every register of a block, reads the block's hold 4 to 6 ps worse than the block timed alone
-(Design review, finding R5). The tile therefore closes with 8 + 6 = 14 ps. With its 14 ps it misses hold at FF by
-1.5 ps on one scan path and meets it on every other endpoint (tile-route-2), which is +4.5 ps at the cluster's
-8 ps. The flat timing at FF, with 8 ps, finds its worst hold at +0.1 ps on an operand-select register of lane 2 in
-tile s1 (cluster-route-4). The tile alone meets that path with its 14 ps, so the path lost at least 5.9 ps of the
-6 ps held back.
+(Design review, finding R5). The tile therefore closes with 8 + 6 = 14 ps. With its 14 ps it meets hold at FF at
++1.3 ps in every mode, on a scan path into ``u_exchange.remote_nets[16]`` (tile-route-3), which is +7.3 ps at the
+cluster's 8 ps. The tile of tile-route-2 had missed it by 1.5 ps on one scan path. The flat timing at FF, with
+8 ps, finds its worst hold at +0.1 ps on an operand-select register of lane 2 in tile s1 (cluster-route-4). The
+tile alone meets that path with its 14 ps, so the path lost at least 5.9 ps of the 6 ps held back. On the tile of
+tile-route-3 the flat timing's worst hold at FF is +6.1 ps, at an SRAM write data input of the top
+(cluster-route-6).
 
-The operation inputs need hold delay, because their budget lets the data change at the mean clock arrival
-itself. At FF the derate of 5% on each side of about 380 ps of clock path takes about 38 ps, and the hold
-uncertainty 8 ps more (cluster-route-3). Hold repair therefore added 7,991 buffers in cluster-route-2, nearly all
-on these inputs. In cluster-route-4 it added 1,783 on 1,311 endpoints, as the views of tile-route-2 ask for 64 to
-68 ps of hold at the operation pins at FF instead of 70 to 71 ps, which covers most of the 6 or 7 ps by which the
-inputs had fallen short.
+The operation inputs need hold delay, because their budget lets the data change at the mean clock arrival itself.
+At FF the derate of 5% on each side of about 380 ps of clock path takes about 38 ps, and the hold uncertainty 8 ps
+more (cluster-route-3). Hold repair therefore added 7,991 buffers in cluster-route-2, nearly all on these inputs.
+In cluster-route-4 it added 1,783 on 1,311 endpoints, as the views of tile-route-2 ask for 64 to 68 ps of hold at
+the operation pins at FF instead of 70 to 71 ps, which covers most of the 6 or 7 ps by which the inputs had fallen
+short. In cluster-route-6 the cluster's flow repairs hold to 6 ps, and its sessions read the SDC after the
+parasitics, because ``at_mean_arrival`` takes its reference register from the arrivals present when the SDC is
+read. In a first build on the tile of tile-route-3, whose sessions read the SDC first, that reference stood 11 ps
+late at FF, the operation inputs got 933 hold cells, and sign-off read -7.1 ps at FF on 649 of them. The repair now
+adds 8,404 buffers.
