@@ -44,8 +44,8 @@ of a run on that global route that was stopped there. The slack of cluster-route
 extracted parasitics; that of cluster-signoff-1 is sign-off's, with the flat timing's FF hold. ``tile-cts-2.rst``
 records the study of the tile's clock tree, and ``tile-route-2.rst`` the tile rebuilt on it with a larger core and
 edge-to-edge straps; the slack and hold of tile-route-2 are sign-off's, and its hold in brackets is shift mode.
-``handoff-1.rst`` and ``handoff-2.rst`` record the hand-off views read back, on the earlier and the latest
-databases. ``cluster-route-4.rst`` records the cluster rebuilt on the views of tile-route-2, with its full sign-off run; its
+``handoff-1.rst``, ``handoff-2.rst`` and ``handoff-3.rst`` record the hand-off views read back, the last on
+tile-route-3 and cluster-route-6. ``cluster-route-4.rst`` records the cluster rebuilt on the views of tile-route-2, with its full sign-off run; its
 hold is the flat timing's at FF, and in brackets sign-off's in shift; ``cluster-route-5.rst`` the same with
 the west end's ring branch balanced in shift.
 ``tile-route-3.rst`` records the tile signed off, with the trials to global route that set its scan enable tree,

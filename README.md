@@ -119,5 +119,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   stuck on, whose registers are read only under a separate valid bit, so they change only power. The shift run
   (`+test=scan_shift`) is an extra bench, because it holds only before scan stitching: on the final netlist the
   top's registers take scan data in shift.
+- The hand-off (`make handoff`) is built from tile-route-3 and cluster-route-6, and all its read-back checks pass
+  (`runs/handoff-3.rst`).
 - Release 1.0 has not been run: one `make signoff` from a clean checkout, `make handoff` and `signoff run
   --release` at each level are still to come.
