@@ -23,7 +23,7 @@ for mode in $modes; do
     MODE=$mode CORNER=$corner sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$session.log" 2>&1
     result=$?
     if [ -f "$session.txt" ]; then
-      grep -E '^(session|PASS|FAIL|clock|endpoints|check_setup|register|setup violations|hold violations)' "$session.txt" >> "$summary.new"
+      grep -E '^(session|PASS|FAIL|clock|endpoints|check_setup|register|scan data|setup violations|hold violations)' "$session.txt" >> "$summary.new"
     fi
     if [ $result -ne 0 ]; then
       status=1

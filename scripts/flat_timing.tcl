@@ -186,6 +186,26 @@ foreach sdc $sdc_files {
     note "PASS $sdc applies flat, every object it names exists"
   }
 }
+
+# scan data pins with SE at 0
+# The scan flop's Liberty conditions its SI setup and hold checks on SE (when "D * SE"), and OpenSTA times
+# them whatever SE holds. A flop whose SE the mode's case analysis holds at 0 takes D alone, so its SI
+# checks are cut here. Each pin is cut only after its own SE pin is read at 0, so a mode that leaves
+# scan_en free cuts nothing.
+set scan_data_cut {}
+set scan_data_timed 0
+foreach pin [get_pins -hierarchical */SI] {
+  set enable [get_pins -quiet [get_full_name [$pin instance]]/SE]
+  if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
+    lappend scan_data_cut $pin
+  } else {
+    incr scan_data_timed
+  }
+}
+if {[llength $scan_data_cut]} {
+  set_false_path -to $scan_data_cut
+}
+note "scan data pins: [llength $scan_data_cut] SI pins with SE at 0 cut, $scan_data_timed timed"
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $out.sdc
 
