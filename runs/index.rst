@@ -28,6 +28,8 @@ cluster-route-5    xec_cluster  sign-off     +43.5     0         -0.2 (-315)  0 
 tile-eco-3         xec_tile     ECO          +124.7    0         +1.3 (+1.1)  n/a       0 (3rd)      6,981
 tile-route-3       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
 cluster-route-6    xec_cluster  sign-off     +48.6     0         +6.1 (-267)  0         0 (7th)      73,865
+flat-timing-2      xec_cluster  flat timing  +75.9     0         +6.1 (+6.4)  n/a       n/a          73,865
+cluster-hold-1     xec_cluster  global route +12.8     0         +5.5         0         not routed   73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -52,3 +54,6 @@ the west end's ring branch balanced in shift.
 slew margin and core; its slack and hold are sign-off's, and its hold in brackets is shift mode.
 ``cluster-route-6.rst`` records the cluster on the signed-off tile, with the first build on it whose sign-off found
 the operation inputs short of hold; its hold is the flat timing's at FF, and in brackets sign-off's in shift.
+``flat-timing-2.rst`` records the flat timing of tile-route-3 and cluster-route-6 with the scan flops' SI checks
+cut where SE is held at 0; its hold is at FF, and in brackets in shift. ``cluster-hold-1.rst`` records a trial of
+the hold repair at FF alone and the estimate against extraction of the operation inputs' hold.
