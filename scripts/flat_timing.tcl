@@ -188,9 +188,9 @@ foreach sdc $sdc_files {
 }
 
 # scan data pins with SE at 0
-# The scan flop's Liberty conditions its SI setup and hold checks on SE (when "D * SE"), and OpenSTA times
-# them whatever SE holds. A flop whose SE the mode's case analysis holds at 0 takes D alone, so its SI
-# checks are cut here. Each pin is cut only after its own SE pin is read at 0, so a mode that leaves
+# A scan flop whose SE the mode's case analysis holds at 0 takes D alone, so its SI checks are cut here.
+# The kit's Liberty gives SI checks conditioned on SE beside an unconditioned default, and OpenSTA times the
+# default whatever SE holds. Each pin is cut only after its own SE pin is read at 0, so a mode that leaves
 # scan_en free cuts nothing.
 set scan_data_cut {}
 set scan_data_timed 0
