@@ -20,14 +20,12 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 
-# timing repair
-# Setup is repaired at SS and hold at FF, shift paths included, because scan_en is free here. Gate cloning
-# is left out: it copied a branch root and hung a register on the copy ahead of the branch's delay, which
-# left u_spine.reset_east_n 131 ps early.
+# setup repair
+# Gate cloning is left out: it copied a branch root and hung a register on the copy ahead of the branch's
+# delay, which left u_spine.reset_east_n 131 ps early. Hold waits for global route, because the placement
+# estimate errs on the top's clock by column: 4,979 delay cells put in here left 2,124 inputs short at
+# global route, against 2,258 without them.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
-# Every input whose registers sit late on the tree needs a delay cell or two, more than the default
-# share of buffers allows at a top of 7,500 cells.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -verbose
 move_off_tiles $tile
 global_connect
 detailed_placement

@@ -5,9 +5,10 @@ source flow/xec_cluster/setup.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set hold_corner FF
 set setup_corner SS
-# Endpoints under hold_floor are repaired to hold_floor plus hold_margin. A floor above zero serves only to
-# exercise the stage on a database without misses.
-set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0}]
+# Endpoints under hold_target are repaired to it. It is the flow's own hold margin, because extraction is
+# the first view of the top's clock tree that comes near sign-off's, and the repair at global route leaves
+# some inputs a few ps short of it there. A higher ECO_HOLD_TARGET serves only to exercise the stage.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : $hold_margin}]
 # Hold cells are the kit's delay cells, as in the tile, where the flow's own repair takes buffers.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_cell_names {}
@@ -149,8 +150,8 @@ proc insert_hold_cell {pin master} {
 
 proc repair_hold_misses {} {
   set edits {}
-  set target [expr {$::hold_floor + $::hold_margin}]
-  set paths [find_timing_paths -path_delay min -scenes $::hold_corner -slack_max $::hold_floor -group_path_count 10000 \
+  set target $::hold_target
+  set paths [find_timing_paths -path_delay min -scenes $::hold_corner -slack_max $target -group_path_count 10000 \
     -endpoint_path_count 1]
   set pins [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
   unset_dont_use [get_lib_cells [lmap cell $::hold_cell_names {string cat */ $cell}]]

@@ -34,6 +34,8 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round > 1 && $violations == 0 && $hold >= 0} break
   repair_design -slew_margin $routed_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+  # Every input whose registers sit late on the tree needs a delay cell or two, more than the default
+  # share of buffers allows at a top of 7,500 cells. Shift paths are included, because scan_en is free here.
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -verbose
   global_route -start_incremental
   move_off_tiles $tile
