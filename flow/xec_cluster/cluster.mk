@@ -137,10 +137,15 @@ $(CLUSTER)/final.stamp: $(CLUSTER)/eco.odb flow/xec_cluster/final.tcl $(CLUSTER_
 $(CLUSTER)/final.odb: $(CLUSTER)/final.stamp
 	$(call run,BUILD=$(CLUSTER) TILE_VIEWS=$(TILE_VIEWS) $(OPENROAD) -no_splash -exit flow/xec_cluster/final.tcl,$(CLUSTER)/final.log)
 
-# GDS: the kit's cells and the tiles as instances, the tile's own GDS once it exists
+# GDS: the kit's cells and the tiles as instances, each with the tile's own GDS
+# The tile's GDS and chain definition are the routed tile's whenever the cluster is built on its views. Taken
+# by wildcard, they were missing when make read this file in a clean build, so the cluster took the placed
+# tile's chains, and its GDS was streamed again by the next make and no longer matched its sign-off run.
+ROUTED_TILE_VIEWS := $(filter $(TILE)/views,$(TILE_VIEWS))
 TILE_GDS := $(TILE)/final.gds
-$(CLUSTER)/gds.stamp: $(CLUSTER)/final.odb $(TILE_VIEWS)/xec_tile.lef $(wildcard $(TILE_GDS)) flow/xec_cluster/stream.py FORCE
-	$(call stamp,$(TILE_VIEWS) $(wildcard $(TILE_GDS)))
+$(CLUSTER)/gds.stamp: $(CLUSTER)/final.odb $(TILE_VIEWS)/xec_tile.lef $(if $(ROUTED_TILE_VIEWS),$(TILE_GDS)) \
+  flow/xec_cluster/stream.py FORCE
+	$(call stamp,$(TILE_VIEWS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/gds.stamp
 	$(call run,klayout -zz -r flow/xec_cluster/stream.py -rd def_file=$(CLUSTER)/final.def -rd out_file=$@ \
@@ -155,7 +160,7 @@ $(CLUSTER)/layout.png: $(CLUSTER)/final.odb $(TILE)/final.odb flow/xec_cluster/p
 	$(call run,$(OPENROAD) -python -exit flow/xec_cluster/picture.py $(CLUSTER)/final.odb $@ $(TILE)/final.odb,$(CLUSTER)/layout_picture.log)
 
 # scan chain definition, the tile segments by the tile's own definition
-TILE_CHAINS := $(firstword $(wildcard $(TILE)/scan_chains.json) $(TILE)/scan_chains_placed.json)
+TILE_CHAINS := $(if $(ROUTED_TILE_VIEWS),$(TILE)/scan_chains.json,$(TILE)/scan_chains_placed.json)
 $(CLUSTER)/scan_chains.json: $(CLUSTER)/final.odb $(TILE_CHAINS) flow/xec_cluster/scan_chains.py
 	$(call run,$(OPENROAD) -python -exit flow/xec_cluster/scan_chains.py $(CLUSTER)/final.odb $(TILE_CHAINS) $@,$(CLUSTER)/scan_chains.log)
 
