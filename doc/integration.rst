@@ -7,12 +7,16 @@ its 32 bus nets east to the next cluster. It is clocked from the chip spine at i
 bumps over its whole area. Ports and their cycle-level behaviour are given in the interface document, and the
 functional rules in the specification.
 
-The tile is signed off. Its full sign-off run in tile-route-3 ends SIGNOFF PASS with 27 checks passed. The cluster,
-rebuilt on that tile in cluster-route-6, is not signed off. Its full sign-off run ends SIGNOFF OPEN with 29 checks
-passed and the slack check open, on the pending list's row for the sign-off command's limit (see Open items). Each
-figure below names the run that measured it. Figures of cluster-route-4 and cluster-route-5 were measured on the
-tile of tile-route-2. The hand-off handoff-2 is collected from tile-route-2 and cluster-route-4, while handoff-1
-held the earlier tile of tile-route-1 and cluster of cluster-route-2.
+Release 1.0 (commit ``34494e4``) was built by one ``make signoff`` from a clean checkout and reproduced the netlists
+of tile-route-3 and cluster-route-6, so their figures are the release's. The tile is signed off: its sign-off run
+ends SIGNOFF PASS with 28 checks passed. The cluster is not signed off. Its sign-off run ends SIGNOFF OPEN with 30
+checks passed and the slack check open, on the pending list's row for the sign-off command's limit (see Open
+items). Each figure below names the run that measured it. Figures of cluster-route-4 and cluster-route-5 were
+measured on the tile of tile-route-2. The hand-off of release 1.0 is collected from its own databases; handoff-3
+held the same tile-route-3 and cluster-route-6, handoff-2 the tile of tile-route-2 and cluster of cluster-route-4.
+Since the release, the cluster's flow repairs hold at global route and on extraction (cluster-route-7), which
+leaves 6,431 hold cells on the inputs instead of 8,404 and the same sign-off verdict. That cluster is not in a
+release.
 
 Outline and pins
 ----------------
@@ -332,18 +336,16 @@ item                   figure                                                   
 cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-6
                        hold in shift by up to 267.4 ps at SS, a limit of the
                        sign-off command
-flat setup             the SI pins of two registers of tile n3 miss setup at SS by  cluster-route-6, flat timing
-                       up to 11.6 ps in func and capture
-                       (``u_config.configuration[96]`` and
-                       ``u_exchange.bus_out[6]``, 15.4 ps in all); sign-off meets
-                       them on the tile's views
 ====================== ============================================================ ===============================
 
-The flat timing of cluster-route-6 meets hold in every mode, at +6.1 ps at FF in func and capture, where that of
-cluster-route-5 had missed it by 0.2 ps on two operation inputs of column 1. The cluster's flow now repairs hold to
-6 ps, and its repair, ECO and report sessions read the SDC after the parasitics, as sign-off does, because
-``at_mean_arrival`` takes its reference register from the arrivals present when the SDC is read. The repair added
-8,404 hold buffers (cluster-route-6), against 1,783 in cluster-route-4.
+The flat timing of cluster-route-6 passes in every mode at SS and FF (flat-timing-2, repeated by release 1.0), at
++6.1 ps of hold at FF in func and capture, where that of cluster-route-5 had missed it by 0.2 ps on two operation
+inputs of column 1. It cuts the SI checks of every scan flop whose SE the mode holds at 0, since such a flop takes
+D alone, and so no longer reports the 11.6 ps by which the slowest scan input of tile n3 missed setup at SS in func
+and capture. The cluster's flow repairs hold to 6 ps, and its repair, ECO and report sessions read the SDC after the
+parasitics, as sign-off does, because ``at_mean_arrival`` takes its reference register from the arrivals present
+when the SDC is read. The repair added 8,404 hold buffers (cluster-route-6), against 1,783 in cluster-route-4, and
+6,431 once it moved to global route and the ECO stage (cluster-route-7).
 
 The tile's rows of slack, clocks and utilization are closed, and the tile of tile-route-3 passes sign-off. Its
 worst hold at FF is +1.3 ps in every mode, on the scan path from ``g_lane[9].u_lane.entries[5]`` to

@@ -541,7 +541,7 @@ legalizer had packed the memory unit into the channel's two ends, and the router
 On the larger tile the legalizer did so already at placement, so the placement regions are removed right after
 global placement, and cluster-route-4 routed with no marker in four passes. The outer strips hold the hold buffers
 of the operation inputs and routed clean (1,783 hold buffers in all in cluster-route-4, 8,404 in
-cluster-route-6).
+cluster-route-6, 6,431 in cluster-route-7).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -605,8 +605,8 @@ Uncertainty and hold margins
 Setup is timed with 35 ps of uncertainty on every clock at both levels, and 5% OCV on cell and net delays each way.
 The SRAM has one Liberty view for every corner, so its cells take 10% each way. With these, setup closes at
 +152.8 ps in the tile (tile-route-3) and +48.6 ps in the cluster (cluster-route-6). The flat timing of
-cluster-route-6 misses setup at SS by up to 11.6 ps on the SI pins of two registers of tile n3, where that of
-cluster-route-4 had closed at +34.2 ps.
+cluster-route-6 closes setup at +75.9 ps at SS (flat-timing-2). It cuts the SI checks of scan flops whose SE is
+held at 0, without which two SI pins of tile n3 read up to -11.6 ps in func and capture.
 
 Hold is timed with 8 ps of uncertainty at the cluster and 14 ps in the tile. Flat timing, which follows the
 extracted clock to every register of a block, reads the block's hold 4 to 6 ps worse than the block timed alone
@@ -626,5 +626,8 @@ the operation pins at FF instead of 70 to 71 ps, which covers most of the 6 or 7
 short. In cluster-route-6 the cluster's flow repairs hold to 6 ps, and its sessions read the SDC after the
 parasitics, because ``at_mean_arrival`` takes its reference register from the arrivals present when the SDC is
 read. In a first build on the tile of tile-route-3, whose sessions read the SDC first, that reference stood 11 ps
-late at FF, the operation inputs got 933 hold cells, and sign-off read -7.1 ps at FF on 649 of them. The repair now
-adds 8,404 buffers.
+late at FF, the operation inputs got 933 hold cells, and sign-off read -7.1 ps at FF on 649 of them. Repaired after
+the clock tree and again at global route, they took 8,404 buffers (cluster-route-6). The placement estimate after
+the tree errs on the top's clock by column, so its cells left about as many inputs short at global route as none
+would have (cluster-hold-1). Hold is now repaired at global route and then on extraction by the ECO stage up to
+the 6 ps margin, with 6,431 cells and +5.9 ps at FF in sign-off (cluster-route-7).
