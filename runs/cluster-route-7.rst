@@ -35,10 +35,13 @@ setup at SS (sign-off)              +48.6 ps                 +27.7 ps
 hold at FF, func and capture        +6.1 ps                  +5.9 ps
 hold at SS                          +26.4 ps                 +25.6 ps
 hold in shift, column 2 (tool row)  -267.4 ps                -263.1 ps
-IR (VDD), power                     1.37%, 93.8 mW           1.38%, 93.4 mW
+IR (worst rail), power              1.37%, 93.8 mW           1.38%, 93.4 mW
 flat setup at SS, func              +75.9 ps                 +64.9 ps
 flat hold at FF, func / shift       +6.1 / +6.4 ps           +6.5 / +6.1 ps
 flat skew SS / FF, mean insertion   99.4 / 78.3 ps, 559.5    99.4 / 78.3 ps, 549.3
+scan flush, cluster                 177,863 bits, no miss    177,863 bits, no miss
+shift-mode IR, cluster              0.373%                   0.373%
+SLVT share, cluster                 1.91%                    1.93%
 =================================== ======================== ========================
 
 The worst setup path is the same in both, the ring-clocked scan segment of tile s3 to ``scan_out[15]`` under its
