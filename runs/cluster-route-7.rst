@@ -44,7 +44,10 @@ shift-mode IR, cluster              0.373%                   0.373%
 SLVT share, cluster                 1.91%                    1.93%
 =================================== ======================== ========================
 
-The worst setup path is the same in both, the ring-clocked scan segment of tile s3 to ``scan_out[15]`` under its
+.. image:: cluster-route-7.png
+
+The picture (``make cluster-all``'s ``layout.png``) shows the hold cells, in olive, along the outer strips of
+columns 2 and 3 only; in cluster-route-6 they lined every column. The worst setup path is the same in both, the ring-clocked scan segment of tile s3 to ``scan_out[15]`` under its
 one-period bound, whose buffers along the north strip were placed anew.
 
 Not checked
