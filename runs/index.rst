@@ -31,6 +31,7 @@ cluster-route-6    xec_cluster  sign-off     +48.6     0         +6.1 (-267)  0 
 flat-timing-2      xec_cluster  flat timing  +75.9     0         +6.1 (+6.4)  n/a       n/a          73,865
 cluster-hold-1     xec_cluster  global route +12.8     0         +5.5         0         not routed   73,865
 cluster-route-7    xec_cluster  sign-off     +27.7     0         +6.5 (-263)  0         0 (5th)      73,865
+release-1.0        both         sign-off     +48.6     0         +6.1 (-267)  0         0 (7th)      73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -60,3 +61,5 @@ cut where SE is held at 0; its hold is at FF, and in brackets in shift. ``cluste
 the hold repair at FF alone and the estimate against extraction of the operation inputs' hold.
 ``cluster-route-7.rst`` records the cluster with hold repaired at global route and by the ECO stage on extraction;
 its hold is the flat timing's at FF, and in brackets sign-off's in shift.
+``release-1.0.rst`` records release 1.0, one ``make signoff`` from a clean checkout of ``34494e4``, its hand-off
+and the release runs; its row gives the cluster's figures, which repeat cluster-route-6's.

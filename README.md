@@ -12,22 +12,31 @@ The picture shows the routed cluster with each tile's own cells: the lanes as ve
 the tile's shared logic in purple along its spine edge, the memory unit in orange between the SRAMs at the west
 end, the spine in red, and the operation inputs' hold buffers in olive along the outer edges.
 
-The tile is signed off: `signoff run --record` gives SIGNOFF PASS at `xec_tile` in every mode
-(`runs/tile-route-3.rst`). The design as a whole is **not signed off**. The cluster ends SIGNOFF OPEN, 29 checks passing, with
-slack open on column 2's inputs in shift, a limit of the command's port-budget reference that the flow's own flat
-timing stands in for (`runs/cluster-route-6.rst`). Only SIGNOFF PASS is signed off. Every open item stands in
-`signoff/pending` with its figure.
+Release 1.0 is commit `34494e4`, built by one `make signoff` from a clean checkout (`runs/release-1.0.rst`). The
+tile is signed off: SIGNOFF PASS at `xec_tile` in every mode. The design as a whole is **not signed off**. The
+cluster ends SIGNOFF OPEN, 30 checks passing, with slack open on column 2's inputs in shift, a limit of the
+command's port-budget reference that the project's flat timing stands in for. The project's own checks pass: flat
+timing in every mode at SS and FF, the scan flush, shift-mode IR and the targets. `signoff run --release` gives
+SIGNOFF PASS at the tile and SIGNOFF FAIL at the cluster, whose open row fails under the release bars. Only
+SIGNOFF PASS is signed off. Every open item stands in `signoff/pending` with its figure.
+
+Since release 1.0 the cluster's flow repairs hold at global route and by the ECO stage on extraction, not after the
+clock tree (`runs/cluster-route-7.rst`, commit `6dd6dbf`). The cluster then has 6,431 hold cells instead of
+8,404, with the same sign-off verdict, and the flat timing, scan flush, shift-mode IR and targets pass on it. The
+make rules for the cluster's GDS and chain definition were fixed as well (commit `4676c41`). Neither change is in
+a release yet.
 
 ## Targets
 
-Figures come from the runs named (`runs/index.rst` has the table of runs), made with the flow as committed here:
-tile-route-3 and cluster-route-6 at `b995bed`. "flat timing" is `make flat-timing` on the final netlists and
-parasitics of both levels.
+Figures come from release 1.0 (`34494e4`). Its netlists are identical to those of tile-route-3 and
+cluster-route-6, whose records give the reports, and every figure of the release equals theirs (`runs/index.rst`
+has the table of runs). "flat timing" is `make flat-timing` on the final netlists and parasitics of both levels
+(flat-timing-2, repeated by the release).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +152.8 ps; cluster +48.6 ps; flat -11.6 ps at SS in func and capture on two scan inputs of tile n3 (see Open), +252.5 ps at FF | tile-route-3, cluster-route-6 |
-| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile +1.3 ps at FF in every mode; cluster +6.1 ps at FF in func and capture; flat +6.1 ps at FF and +26.4 ps at SS in func and capture, +6.4 ps at FF in shift over all four phases; sign-off reads -267.4 ps in shift on column 2's inputs (see Open) | tile-route-3, cluster-route-6 |
+| clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | tile +152.8 ps; cluster +48.6 ps; flat +75.9 ps at SS, +252.5 ps at FF | tile-route-3, cluster-route-6, flat-timing-2 |
+| hold | 8 ps at the cluster, the tile closes with 14 ps, at SS, TT and FF | tile +1.3 ps at FF in every mode; cluster +6.1 ps at FF in func and capture; flat +6.1 ps at FF and +30.0 ps at SS in func and capture, +6.4 ps at FF in shift over all four phases; sign-off reads -267.4 ps in shift on column 2's inputs (see Open) | tile-route-3, cluster-route-6, flat-timing-2 |
 | skew | 100 ps over every register of the cluster | 99.4 ps at SS and 78.3 ps at FF over the clk_core registers in func and capture; at most 86.1 ps over each phase in shift at SS | flat timing, cluster-route-6 |
 | insertion delay | 595 ps from the corner pin (395 top, 200 tile) | 559.5 ps mean at SS; tile alone 189.9 ps | flat timing, tile-route-3 |
 | port budgets | operations 530 ps, memory 470 ps, results 590 ps, ring 40% | met in func and capture at every corner, port registers within the clocks check's spread | cluster-route-6 |
@@ -38,7 +47,7 @@ parasitics of both levels.
 | static IR drop | 3% at 1.25 times the workload: 0.4% tile, 2.0% top | tile 0.334% (VDD), 0.317% (VSS) at 9.19 mW; cluster 1.37% (VDD), 1.12% (VSS) at 93.8 mW, SRAMs at 3 mW each; in shift: tile 0.100%, cluster 0.373% | tile-route-3, cluster-route-6, `make ir-shift` |
 | throughput | 8 x LANES = 128 operations per cycle | 128 (`FIGURE ops_per_cycle` of the workload run) | bench |
 | tile cells | planned 24,000 | 25,383 routed, taps aside | tile-route-3 |
-| top cells | planned 13,000 | 16,332 routed, taps aside, of them 8,404 hold buffers | cluster-route-6 |
+| top cells | planned 13,000 | 16,332 routed, taps aside, of them 8,404 hold buffers (14,360 and 6,431 in cluster-route-7) | cluster-route-6 |
 
 The lane count is 16, the value whose placed tile comes nearest the planned 24,000 cells (`runs/lanes.rst`). The
 top's own logic needs few cells (2,264 synthesized); most of its routed cells are port buffers and the short hold
@@ -102,14 +111,18 @@ Every miss stands in `signoff/pending` with its figure. In short:
   its mean, so their budget has no reference register and counts from the clock's source. A shift-mode exception,
   proved by `scripts/shift_exception_proof.py`, is refused by the command as a clocked port's hold cut. The row
   starts with `tool:`, and the flat timing, which counts the budget from the registers' own mean arrival and
-  meets hold in every phase, stands in for it. The row was tried again with signoff 1.6d, whose `sdc.tcl` still
-  leaves block instances out of the mean.
-- The flat timing misses setup at SS by 11.6 ps in func and capture from `scan_in[12]` to a configuration
-  register of tile n3 (its SI pin, which `scan_en` blocks in those modes), through two of the tile's own hold
-  cells; sign-off meets the input on the tile's views with +52.0 ps (`runs/cluster-route-6.rst`).
-- The cluster's hold repair runs in one session at SS and FF, where `at_mean_arrival` takes one reference for
-  both corners, and put 8,404 cells on the inputs where sign-off's miss of the first build on this tile asked for
-  far fewer (`runs/cluster-route-6.rst`). A hold pass on the fast corner alone is the next fix.
+  meets hold in every phase, stands in for it. The row was tried again in release 1.0 with signoff 1.6d, whose
+  `sdc.tcl` still leaves block instances out of the mean (-267.4 ps at SS).
+- The flat timing cuts the SI checks of every scan flop whose SE the mode holds at 0 (func and capture), because
+  such a flop takes D alone and OpenSTA times the kit's unconditioned SI check regardless. With it the flat timing
+  passes in every mode (`runs/flat-timing-2.rst`). Sign-off at the cluster met the slowest of those scan inputs
+  with +52.0 ps on the tile's views where the flat timing had read -11.6 ps; the 64 ps between them were not
+  traced.
+- The global-route estimate puts the top's clock tree 45 to 60 ps later than extraction at FF, by a different
+  amount at each column. On cluster-route-6 the operation inputs ended 4 to 34 ps above the 6 ps hold margin
+  once extracted (`runs/cluster-hold-1.rst`); cluster-route-7 was not measured so. Calibrating that estimate
+  against the extraction is the next step. When the ECO stage has nothing to repair, `eco.odb` keeps the date of
+  `routed.odb`, so make runs the stage again (about a minute) for later targets.
 - The ECO stage (`flow/NAME/eco.tcl`, `runs/tile-eco-3.rst`) steps the detailed router through an interface
   that OpenROAD does not document (`detailed_route -single_step_dr`, `drt::step_dr`). The tile's `eco.tcl` and
   `report.tcl` still read the SDC before the SPEF, so their port budgets take a reference register chosen
@@ -119,7 +132,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   stuck on, whose registers are read only under a separate valid bit, so they change only power. The shift run
   (`+test=scan_shift`) is an extra bench, because it holds only before scan stitching: on the final netlist the
   top's registers take scan data in shift.
-- The hand-off (`make handoff`) is built from tile-route-3 and cluster-route-6, and all its read-back checks pass
-  (`runs/handoff-3.rst`).
-- Release 1.0 has not been run: one `make signoff` from a clean checkout, `make handoff` and `signoff run
-  --release` at each level are still to come.
+- The hand-off of release 1.0 (`make handoff`) is built from its own databases, and every step and read-back
+  passes. Its first run failed at the IR step, because the cluster's GDS had been streamed again; the make rules
+  that caused it are fixed after the release (`runs/release-1.0.rst`).
+  The 36 cluster drivers without parasitics in the read-back sessions are the outputs of the clock tree's 36 dummy
+  loads (`clkload0` to `clkload35`), which have no net. A test tool reading the chain tables or ScanDEF, a
+  comparison of LEF obstructions and the SDC at TT were not tried.
