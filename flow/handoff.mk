@@ -98,7 +98,7 @@ handoff-ir-bad:
 # layout in KLayout, each Liberty view against its abstract and through one instance in OpenROAD, and each
 # mode's constraints on the linked netlist with its parasitics.
 HANDOFF_READ = $(PYTHON) scripts/handoff_check.py
-HANDOFF_MODE_CORNERS := SS FF
+HANDOFF_MODE_CORNERS := SS TT FF
 HANDOFF_ROOT := $(abspath $(HANDOFF))
 
 handoff-check:

@@ -268,8 +268,11 @@ foreach inst [$block getInsts] {
 
 # nothing to repair
 if {![llength $added] && ![llength $resized]} {
+  # file copy keeps the source's date, which would leave eco.odb older than its stamp and the stage run again
   file copy -force $build/routed.odb $build/eco.odb
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
+  file mtime $build/eco.odb [clock seconds]
+  file mtime $build/eco_drc.rpt [clock seconds]
   utl::info FLW 89 "nothing to repair: eco.odb is routed.odb unchanged, and the router did not run"
   exit
 }
