@@ -317,13 +317,13 @@ They source ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_
 the hand-off. The parasitics must be read first and ``::clock_tree_built`` set to 1 before ``read_sdc``, so that
 the budgets count from the propagated mean arrival as they do at sign-off.
 
-In handoff-1 the steps ran on copies of the databases of tile-signoff-1 and cluster-signoff-1, and ``make
-handoff`` itself, which rebuilds both levels first, was not run. All 20 read-back sessions passed, and their slack
-equals sign-off's but for the tile's shift hold, which reads +9.7 ps because OpenSTA leaves the gated registers
-untimed there. The Liberty views give VDD and VSS as plain input pins, the SPEF leaves 225 drivers of the tile and
-39 of the cluster without parasitics, and the modes were read at SS and FF but not at TT. handoff-2 collects the
-views, scan files and IR results of tile-route-2 and cluster-route-4 by the same steps, and the read-back figures
-above are those of handoff-1.
+The hand-off of release 1.0 was collected from the release's own databases, and its 20 read-back sessions
+passed (release-1.0). Their slack equals sign-off's where the two were compared (the tile's func mode at SS and
+FF, the cluster's at SS). The SPEF leaves the outputs of the cluster's 36 clock tree
+dummy loads without parasitics, since those outputs have no net. The modes were read at SS and FF by ``make
+handoff`` and at TT by hand, where they pass as well; ``make handoff`` now reads all three corners (30 sessions).
+The Liberty views give VDD and VSS as plain input pins. handoff-1 to handoff-3 collected earlier builds by the
+same steps.
 
 Open items
 ----------

@@ -94,8 +94,13 @@ read-back sessions pass, each failing once on its bad input:
   1.317% at 1.25 times the workload (tile n1, VSS), against 3%.
 
 The 36 cluster drivers without parasitics in the read-back sessions are the outputs of the clock tree's 36 dummy
-loads, ``clkload0`` to ``clkload35``, which have no net (the flat timing's annotation report lists them). A test
-tool reading the chain tables or ScanDEF, a comparison of LEF obstructions and the SDC at TT were not tried.
+loads, ``clkload0`` to ``clkload35``, which have no net (the flat timing's annotation report lists them).
+
+Each mode's SDC was then read at TT on the same hand-off by ``scripts/handoff_check.py mode``, run by hand for
+both levels and all three modes. The six sessions pass, with the tile's func hold at +9.6 ps and the cluster's
+shift hold at -224.0 ps, sign-off's TT figure of the tool row. ``make handoff`` reads the modes at TT as well from
+commit ``e7d5762`` on. A test tool reading the chain tables or ScanDEF and a comparison of LEF obstructions were
+not tried.
 
 ``signoff run --release`` ran at each level with ``-j 4`` into ``build/signoff_release``:
 

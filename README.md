@@ -136,5 +136,6 @@ Every miss stands in `signoff/pending` with its figure. In short:
   passes. Its first run failed at the IR step, because the cluster's GDS had been streamed again; the make rules
   that caused it are fixed after the release (`runs/release-1.0.rst`).
   The 36 cluster drivers without parasitics in the read-back sessions are the outputs of the clock tree's 36 dummy
-  loads (`clkload0` to `clkload35`), which have no net. A test tool reading the chain tables or ScanDEF, a
-  comparison of LEF obstructions and the SDC at TT were not tried.
+  loads (`clkload0` to `clkload35`), which have no net. Each mode's SDC was read at TT by hand on the release's
+  hand-off (6 sessions, all passing), and `make handoff` now reads it there too. A test tool reading the chain
+  tables or ScanDEF and a comparison of LEF obstructions were not tried.
