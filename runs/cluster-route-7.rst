@@ -56,5 +56,6 @@ Not checked
 - The operation inputs' hold slack after extraction was not measured again, so how far above 6 ps they now stand
   is not known.
 - The clock estimate at global route still differs from extraction (cluster-hold-1), and was not corrected.
-- When the ECO stage has nothing to repair it copies ``routed.odb`` with its date, so ``eco.odb`` stays older than
-  its stamp and make runs the stage again (about a minute) whenever a later target needs it.
+- When the ECO stage had nothing to repair it copied ``routed.odb`` with its date, so ``eco.odb`` stayed older than
+  its stamp and make ran the stage again (about a minute) for later targets. The stage now dates ``eco.odb``
+  (commit ``e7d5762``); that branch did not run in this build.

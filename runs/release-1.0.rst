@@ -121,5 +121,6 @@ Not checked
 
 - When the ECO stage has nothing to repair, it copies ``routed.odb`` with its date, so ``eco.odb`` stays older than
   its stamp. make therefore ran the cluster's ECO stage again, about a minute each time, at the start of
-  ``make shift-exception`` and of each ``make handoff``. The result was the same database. This is not fixed.
+  ``make shift-exception`` and of each ``make handoff``. The result was the same database. The stage now dates
+  ``eco.odb`` (commit ``e7d5762``, after the release).
 - The stage times are not those of an idle machine.

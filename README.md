@@ -121,8 +121,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The global-route estimate puts the top's clock tree 45 to 60 ps later than extraction at FF, by a different
   amount at each column. On cluster-route-6 the operation inputs ended 4 to 34 ps above the 6 ps hold margin
   once extracted (`runs/cluster-hold-1.rst`); cluster-route-7 was not measured so. Calibrating that estimate
-  against the extraction is the next step. When the ECO stage has nothing to repair, `eco.odb` keeps the date of
-  `routed.odb`, so make runs the stage again (about a minute) for later targets.
+  against the extraction is the next step.
 - The ECO stage (`flow/NAME/eco.tcl`, `runs/tile-eco-3.rst`) steps the detailed router through an interface
   that OpenROAD does not document (`detailed_route -single_step_dr`, `drt::step_dr`). The tile's `eco.tcl` and
   `report.tcl` still read the SDC before the SPEF, so their port budgets take a reference register chosen
