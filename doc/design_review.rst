@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5, and the layout
-runs added cases L1 to L6, which changed the floorplan, the clock structure or the grid. Each finding
+runs added cases L1 to L7, which changed the floorplan, the clock structure or the grid. Each finding
 below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The state column says whether that test or run exists and what it showed.
 
@@ -184,3 +184,13 @@ it. The state column says whether that test or run exists and what it showed.
        what extraction still puts over it, and the core takes the largest size within the die ceiling.
      - ``scripts/targets.py`` on the routed tile: 52.1%; the tile's electrical check passes with the worst pin at
        191.1 ps, after the ECO stage repaired 2 pins (tile-route-3).
+   * - L7
+     - The cluster's hold repair after the clock tree worked on a placement estimate that errs on the top's clock
+       by column. Its 4,979 delay cells left 2,124 operation inputs short at global route, against 2,258 without
+       them, and the routed cluster carried 8,404 delay cells on inputs that extraction put 4 to 34 ps above the
+       6 ps margin (cluster-route-6, cluster-hold-1).
+     - low
+     - Hold is repaired at global route and then on extraction by the ECO stage, which brings every endpoint
+       under the 6 ps margin up to it.
+     - Sign-off at the cluster, hold at FF +5.9 ps in func and capture, and the flat timing in every mode, with
+       6,431 delay cells (cluster-route-7).
