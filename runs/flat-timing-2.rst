@@ -35,10 +35,24 @@ skew, insertion         99.4 / 78.3 ps, 559.5 ps     unchanged
 Every session passes. The scan paths themselves are timed in shift, where the slowest phase setup is +485.2 ps
 at SS.
 
+Views against flat timing
+-------------------------
+
+Sign-off at the cluster met the same scan input on the tile's views with +52.0 ps, against -11.6 ps flat. The
+tile's views give each input scalar setup and hold constraints, taken with the tile constraints' BUFx4 driver on
+the input, and this input's first cell is one of the tile's delay cells. Timed in the tile alone (func, SS, on its
+final netlist and SPEF, same driver), that cell takes 103.5 ps at a 13.0 ps edge. In the flat timing the top drives
+the pin with a 72.4 ps edge (``place6967``, a BUFx3 on 20.2 fF), and the cell takes 165.2 ps::
+
+  tile alone    0.6   32.3  103.5  908.4 v hold4874/Y (HB4xp67_ASAP7_75t_R)
+  flat          0.6   32.7  165.2 1532.6 v u_tile_n3/hold4874/Y (HB4xp67_ASAP7_75t_R)
+
+That accounts for 61.7 ps of the 63.6 ps difference. An input of the tile whose first cell is a delay cell
+therefore reads up to about 60 ps faster on the views than in place when the top drives it with a slow edge, and
+only the flat timing sees it.
+
 Not checked
 -----------
 
-- Sign-off at the cluster met the same scan input on the tile's views with +52.0 ps, against -11.6 ps flat: a
-  difference of 64 ps that was not traced. Part of it is the register's clock, 30 ps before the mean that the
-  budget counts from; the rest was not split between the view's arc and the slew at the tile pin (72 ps flat).
 - The D pins' checks are conditioned on ``!SE`` in the same way and stay timed in shift.
+- Which other inputs of the tile start with a delay cell was not counted.

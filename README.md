@@ -116,8 +116,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The flat timing cuts the SI checks of every scan flop whose SE the mode holds at 0 (func and capture), because
   such a flop takes D alone and OpenSTA times the kit's unconditioned SI check regardless. With it the flat timing
   passes in every mode (`runs/flat-timing-2.rst`). Sign-off at the cluster met the slowest of those scan inputs
-  with +52.0 ps on the tile's views where the flat timing had read -11.6 ps; the 64 ps between them were not
-  traced.
+  with +52.0 ps on the tile's views where the flat timing had read -11.6 ps. The tile's views hold scalar
+  constraints taken at a sharp input edge, and that input's first cell, a delay cell, takes 61.7 ps longer at the
+  72 ps edge with which the top drives it, so the views can read such an input up to about 60 ps fast.
 - The global-route estimate puts the top's clock tree 45 to 60 ps later than extraction at FF, by a different
   amount at each column. On cluster-route-6 the operation inputs ended 4 to 34 ps above the 6 ps hold margin
   once extracted (`runs/cluster-hold-1.rst`); cluster-route-7 was not measured so. Calibrating that estimate
