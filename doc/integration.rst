@@ -322,7 +322,11 @@ passed (release-1.0). Their slack equals sign-off's where the two were compared 
 FF, the cluster's at SS). The SPEF leaves the outputs of the cluster's 36 clock tree
 dummy loads without parasitics, since those outputs have no net. The modes were read at SS and FF by ``make
 handoff`` and at TT by hand, where they pass as well; ``make handoff`` now reads all three corners (30 sessions).
-The Liberty views give VDD and VSS as plain input pins. handoff-1 to handoff-3 collected earlier builds by the
+The Liberty views give VDD and VSS as plain input pins. Their setup and hold constraints are scalars, taken
+with a BUFx4 driving each input, so a pin driven with a slower edge takes longer to its first cell than the view
+says. On a scan input of tile n3, whose first cell is a delay cell, the top's 72 ps edge made that cell 61.7 ps
+slower than the view's 13 ps edge (flat-timing-2). Pins of either level driven with edges much slower than a
+BUFx4's are to be timed flat. handoff-1 to handoff-3 collected earlier builds by the
 same steps.
 
 Open items
