@@ -105,15 +105,17 @@ if {$step eq "hold"} {
 read_kit_corners $platform $scenes $flavours
 read_db $build/routed.odb
 set block [ord::get_db_block]
+# The SPEF comes before the SDC, as in sign-off, because at_mean_arrival picks its reference register from
+# the arrivals at the moment the SDC is read.
+foreach scene $scenes {
+  read_spef -corner $scene $build/eco_routed.spef
+}
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $flow_sdc : "constraints/xec_tile/$mode.sdc"}]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-foreach scene $scenes {
-  read_spef -corner $scene $build/eco_routed.spef
-}
 
 proc worst_slack {side scene {pin {}}} {
   set options [list -path_delay $side -scenes $scene -sort_by_slack]

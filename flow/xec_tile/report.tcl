@@ -10,8 +10,8 @@ read_db $build/final.odb
 # Sign-off holds scan_en by case analysis in every mode, so it is not left free here.
 unset test_pins_free
 set ::clock_tree_built 1
-read_constraints constraints/xec_tile/$mode.sdc
 read_spef $build/final.spef
+read_constraints constraints/xec_tile/$mode.sdc
 
 # In shift, scan_en holds every clock gate's SE at 1, and OpenSTA then passes no edge through the gate, so
 # the gated registers are left untimed here (sign-off times them). Their shift paths are the func paths

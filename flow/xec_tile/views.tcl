@@ -13,8 +13,8 @@ read_db $build/final.odb
 # scan_en stays free, so that the model keeps the shift arcs.
 set timing_views 1
 set ::clock_tree_built 1
-read_constraints $flow_sdc
 read_spef $build/final.spef
+read_constraints $flow_sdc
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # abstract
