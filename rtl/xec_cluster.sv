@@ -143,6 +143,7 @@ module xec_cluster
   xec_spine u_spine (
     .clk_spine    (clk_core_column[1]),
     .clk_east     (clk_core_column[3]),
+    .clk_column   (clk_core_column),
     .rst_sync_n   (rst_core_sync_n),
     .bus_tiles    (bus_tile),
     .bus_spine    (bus_spine),

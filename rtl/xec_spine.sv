@@ -3,6 +3,7 @@ module xec_spine
 (
   input  logic                   clk_spine,
   input  logic                   clk_east,
+  input  logic [3:0]             clk_column,
   input  logic                   rst_sync_n,
   input  logic [2*BUS_NETS-1:0]  bus_tiles,
   output logic [2*BUS_NETS-1:0]  bus_spine,
@@ -27,17 +28,23 @@ module xec_spine
   logic reset_east_n;
 
   // reset pipeline
-  // Every tile has a reset register of its own, to be placed at the tile. Synthesis must keep them, because
-  // it merges registers of equal input.
+  // Every tile has a reset register of its own, placed at the tile and clocked from the tile's own column
+  // tap, so that each scan phase also clocks registers of the top. The keep attribute stops synthesis from
+  // merging registers of equal input and clock: the two tiles of a column, and reset_first with column 1.
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
-    always_ff @(posedge clk_spine) begin
+    (* keep *)
+    always_ff @(posedge clk_column[tile % 4]) begin
       rst_tile_n[tile] <= rst_sync_n;
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk_spine) begin
     reset_first <= rst_sync_n;
-    reset_n     <= reset_first;
+  end
+
+  always_ff @(posedge clk_spine) begin
+    reset_n <= reset_first;
   end
 
   always_ff @(posedge clk_east) begin
