@@ -144,7 +144,8 @@ $(TILE)/views.done: $(TILE)/views.stamp
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(call run,BUILD=$(TILE) VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_tile/views.tcl,$(TILE)/views/views_$$corner.log); \
 	done
-	sha256sum $(TILE)/views/xec_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/xec_tile_$(corner).lib) > $@
+	sha256sum $(TILE)/views/xec_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/xec_tile_$(corner).lib \
+	  $(TILE)/views/xec_tile_$(corner)_insertion.txt) > $@
 
 # routed timing in every mode at SS and FF, one session each
 TILE_MODES := func shift capture
@@ -217,8 +218,24 @@ shift-exception-cluster: $(SHIFT_PROOF_CLUSTER_ODB) $(SHIFT_PROOF_ODB)
 	grep -q '^FAIL .*unheld.sdc:6: u_tile_.2/.*: clock gate .* is not held open' $(SHIFT_PROOF_CI)/cluster_unheld.txt
 	@echo "shift_exception_proof.py fails on exceptions to SI pins and a phase gate's enable, and with scan_en free, as it must"
 
+# Every tile's reset register in the stitched cluster, and the check's failure on a copy with three of them
+# broken. CI takes the cluster that it stitches for the shift-mode proof.
+RESET_CHECK_ODB ?= $(SHIFT_PROOF_CLUSTER_ODB)
+.PHONY: cluster-reset-check
+cluster-reset-check: $(RESET_CHECK_ODB)
+	@mkdir -p $(SHIFT_PROOF_CI)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESET_CHECK_ODB) --settings flow/xec_cluster/setup.tcl \
+	  --only resets | tee $(SHIFT_PROOF_CI)/reset_check.txt; exit $${PIPESTATUS[0]}
+	$(OPENROAD) -python -exit tests/cases/reset_bad/break_resets.py $(RESET_CHECK_ODB) $(SHIFT_PROOF_CI)/reset_bad.odb
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(SHIFT_PROOF_CI)/reset_bad.odb \
+	  --settings flow/xec_cluster/setup.tcl --only resets > $(SHIFT_PROOF_CI)/reset_bad.txt 2>&1
+	grep -q 'u_tile_n2: its reset register .* is clocked from u_mux_core_column1' $(SHIFT_PROOF_CI)/reset_bad.txt
+	grep -q 'u_tile_s3: its reset register .* stands .* um from the reset pin' $(SHIFT_PROOF_CI)/reset_bad.txt
+	grep -q 'u_tile_s0: its reset register .* also drives u_tile_n0' $(SHIFT_PROOF_CI)/reset_bad.txt
+	@echo "check_floorplan.py fails on a cluster with three tile reset registers broken, as it must"
+
 # the tile through placement, with its checks
-ci-flow: tile-place tile-check check-floorplan-bad shift-exception
+ci-flow: tile-place tile-check check-floorplan-bad shift-exception cluster-reset-check
 
 include flow/xec_cluster/cluster.mk
 include flow/scan_flush.mk
@@ -269,5 +286,6 @@ signoff: tile-all cluster-all
 	signoff run signoff/xec_tile.toml || status=1; \
 	signoff run signoff/xec_cluster.toml || status=1; \
 	$(MAKE) shift-exception SHIFT_PROOF_ODB=$(TILE)/final.odb SHIFT_PROOF_CLUSTER_ODB=$(CLUSTER)/final.odb || status=1; \
+	$(MAKE) cluster-reset-check RESET_CHECK_ODB=$(CLUSTER)/final.odb || status=1; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; \
 	exit $$status

@@ -29,6 +29,14 @@ TARGETS = {
         "core_clock": "clk_core",
         "ring_clock": "clk_ring",
     },
+    "xec_cluster": {
+        "tile_master": "xec_tile",
+        "tile_rows": ("n", "s"),
+        "tile_columns": 4,
+        "reset_pin": "rst_core_n",
+        "reset_distance_um": 10.0,
+        "reset_chain": 0,
+    },
 }
 
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -571,6 +579,126 @@ def compare_definition(chains, target, chain_file):
     return problems
 
 
+def clock_mux(iterm):
+    """The clock multiplexer instance behind a clock pin, through buffers, inverters and clock gates."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        match = re.match(r"^u_scan_clocks\.(u_mux_\w+)\.u_mux$", inst.getName())
+        if match:
+            return match.group(1)
+        master = inst.getMaster().getName()
+        if CLOCK_GATE.match(master):
+            net = inst.findITerm("CLK").getNet()
+        elif PASS_CELL.match(master):
+            net = first_input(inst).getNet()
+        else:
+            return None
+    return None
+
+
+def reset_register(iterm):
+    """The register that drives a tile's reset pin through buffers and inverters."""
+    net = iterm.getNet()
+    for _ in range(8):
+        if net is None:
+            return None
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster()
+        if SCAN_FLOP.match(master.getName()) or NON_SCAN_FLOP.match(master.getName()):
+            return inst
+        if not PASS_CELL.match(master.getName()):
+            return None
+        net = first_input(inst).getNet()
+    return None
+
+
+def scan_source(iterm):
+    """The pin that drives a scan input through buffers and inverters: (instance name, pin name)."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not PASS_CELL.match(inst.getMaster().getName()) or inst.getMaster().isBlock():
+            return inst.getName(), driver.getMTerm().getName()
+        net = first_input(inst).getNet()
+    return None
+
+
+def check_resets(block, target, report):
+    """Each tile's reset register: its own, behind its column's core multiplexer, beside the tile's reset pin,
+    and in the column's chain between the two tiles."""
+    problems = []
+    registers = {}
+    limit = target["reset_distance_um"]
+    chain = target["reset_chain"]
+    worst = 0.0
+    for column in range(target["tile_columns"]):
+        for row in target["tile_rows"]:
+            name = f"u_tile_{row}{column}"
+            tile = block.findInst(name)
+            if tile is None or tile.getMaster().getName() != target["tile_master"]:
+                problems.append(f"{name}: no such tile")
+                continue
+            pin = tile.findITerm(target["reset_pin"])
+            register = reset_register(pin)
+            if register is None:
+                problems.append(f"{name}: its reset pin is driven by no register")
+                continue
+            if register.getName() in registers:
+                problems.append(f"{name}: its reset register {register.getName()} also drives "
+                                f"{registers[register.getName()]}")
+                continue
+            registers[register.getName()] = name
+            mux = clock_mux(register.findITerm("CLK"))
+            if mux != f"u_mux_core_column{column}":
+                problems.append(f"{name}: its reset register {register.getName()} is clocked from {mux}, "
+                                f"not u_mux_core_column{column}")
+            pin_box = pin.getBBox()
+            register_box = register.getBBox()
+            pin_x, pin_y = pin_box.xMin() + pin_box.xMax(), pin_box.yMin() + pin_box.yMax()
+            register_x, register_y = register_box.xMin() + register_box.xMax(), register_box.yMin() + register_box.yMax()
+            distance = microns(block, (abs(pin_x - register_x) + abs(pin_y - register_y)) / 2)
+            worst = max(worst, distance)
+            if distance > limit:
+                problems.append(f"{name}: its reset register {register.getName()} stands {distance:.1f} um "
+                                f"from the reset pin (at most {limit:.1f})")
+        north = reset_register(block.findInst(f"u_tile_n{column}").findITerm(target["reset_pin"])) \
+            if block.findInst(f"u_tile_n{column}") else None
+        south = reset_register(block.findInst(f"u_tile_s{column}").findITerm(target["reset_pin"])) \
+            if block.findInst(f"u_tile_s{column}") else None
+        if north is None or south is None or north.getName() == south.getName():
+            continue
+        expected = [(north, (f"u_tile_n{column}", f"scan_out[{chain}]")), (south, (north.getName(), "QN"))]
+        if SCAN_FLOP.match(north.getMaster().getName()) and SCAN_FLOP.match(south.getMaster().getName()):
+            for register, source in expected:
+                found = scan_source(register.findITerm("SI"))
+                if found != source:
+                    problems.append(f"column {column}: {register.getName()} takes its scan input from {found}, "
+                                    f"not {source}")
+            tile_in = block.findInst(f"u_tile_s{column}").findITerm(f"scan_in[{chain}]")
+            found = scan_source(tile_in)
+            if found != (south.getName(), "QN"):
+                problems.append(f"column {column}: u_tile_s{column} scan_in[{chain}] is driven from {found}, "
+                                f"not {south.getName()}")
+        else:
+            problems.append(f"column {column}: the reset registers are no scan flops")
+    report.item("resets", problems, f"{len(registers)} tile reset registers, each behind its column's "
+                f"multiplexer, at most {worst:.1f} um from its tile's reset pin, in chain {chain} of its column")
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -599,6 +727,7 @@ def main():
         "keepouts": lambda: check_keepouts(block, target, report),
         "lanes": lambda: check_lanes(block, settings, target, report),
         "scan": lambda: check_scan(block, target, arguments.chains, report),
+        "resets": lambda: check_resets(block, target, report),
     }
     chosen = arguments.only.split(",") if arguments.only else list(checks)
     for name in chosen:

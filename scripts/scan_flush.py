@@ -73,26 +73,24 @@ def load_chains(path, tile_path):
     with open(tile_path) as file:
         tile_chains = {chain["name"]: chain for chain in json.load(file)["chains"]}
     for chain in definition["chains"]:
-        segments = chain.get("segments", [])
-        cells = chain.get("cells", [])
-        # the definition lists segments and cells apart, so a chain that holds both has no known order
-        if segments and cells:
-            sys.exit(f"FAIL inputs: {chain['name']} holds tile segments and top cells in no given order")
+        if "elements" not in chain:
+            sys.exit(f"FAIL inputs: {chain['name']} has no ordered list of elements")
         elements = []
         offset = 0
-        for segment in segments:
-            tile_chain = tile_chains[segment["chain"]]
-            segment_elements = tile_elements(tile_chain, segment["tile"], segment["inverted"])
-            flops = sum(element[2] == "flop" for element in segment_elements)
-            if flops != segment["length"]:
-                sys.exit(f"FAIL inputs: {chain['name']} takes {segment['length']} flops from {segment['tile']}, "
-                         f"whose {segment['chain']} lists {flops}")
-            elements += [element[:4] + (element[4] + offset,) for element in segment_elements]
-            offset += flops
-        for cell in cells:
-            flop_index = offset if cell["kind"] == "flop" else offset - 1
-            elements.append(("", cell["instance"], cell["kind"], cell["inverted"], flop_index))
-            offset += cell["kind"] == "flop"
+        for element in chain["elements"]:
+            if "tile" in element:
+                tile_chain = tile_chains[element["chain"]]
+                segment_elements = tile_elements(tile_chain, element["tile"], element["inverted"])
+                flops = sum(item[2] == "flop" for item in segment_elements)
+                if flops != element["length"]:
+                    sys.exit(f"FAIL inputs: {chain['name']} takes {element['length']} flops from {element['tile']}, "
+                             f"whose {element['chain']} lists {flops}")
+                elements += [item[:4] + (item[4] + offset,) for item in segment_elements]
+                offset += flops
+            else:
+                flop_index = offset if element["kind"] == "flop" else offset - 1
+                elements.append(("", element["instance"], element["kind"], element["inverted"], flop_index))
+                offset += element["kind"] == "flop"
         chains.append(Chain(chain["name"], port_index(chain["scan_in"]), chain["phase"], chain["length"],
                             chain["scan_out_inverted"], elements))
     return design, chains

@@ -50,22 +50,23 @@ def flatten(definition, tile_definition):
     chains = []
     if definition["design"] == "xec_tile":
         for chain in definition["chains"]:
-            chains.append(dict(chain, phase="column", segments=[], cells=tile_cells(chain, "", False)))
+            chains.append(dict(chain, phase="column", elements=chain["cells"], cells=tile_cells(chain, "", False)))
         return chains
 
     tile_chains = {chain["name"]: chain for chain in tile_definition["chains"]}
     for chain in definition["chains"]:
-        if chain.get("segments") and chain.get("cells"):
-            fail(f"{chain['name']} holds tile segments and top cells in no given order")
+        if "elements" not in chain:
+            fail(f"{chain['name']} has no ordered list of elements")
         cells = []
-        for segment in chain.get("segments", []):
-            tile_chain = tile_chains.get(segment["chain"])
-            if tile_chain is None or tile_chain["length"] != segment["length"]:
-                fail(f"{chain['name']}: segment {segment['tile']} {segment['chain']} is not the tile's chain")
-            cells += tile_cells(tile_chain, segment["tile"], segment["inverted"])
-        for cell in chain.get("cells", []):
-            cells.append((cell["instance"], cell["kind"], cell["inverted"], "top"))
-        chains.append(dict(chain, segments=chain.get("segments", []), cells=cells))
+        for element in chain["elements"]:
+            if "tile" in element:
+                tile_chain = tile_chains.get(element["chain"])
+                if tile_chain is None or tile_chain["length"] != element["length"]:
+                    fail(f"{chain['name']}: segment {element['tile']} {element['chain']} is not the tile's chain")
+                cells += tile_cells(tile_chain, element["tile"], element["inverted"])
+            else:
+                cells.append((element["instance"], element["kind"], element["inverted"], "top"))
+        chains.append(dict(chain, cells=cells))
     return chains
 
 
@@ -123,13 +124,13 @@ def write_scandef(path, design, source, chains):
     for chain in chains:
         lines += [f"  - {chain['name']}", f"    + START PIN {chain['scan_in']}", "    + ORDERED"]
         # a tile segment is the tile instance with the length of its chain
-        for segment in chain["segments"]:
-            lines.append(f"      {segment['tile']} ( IN {segment['scan_in']} ) ( OUT {segment['scan_out']} ) "
-                         f"( BITS {segment['length']} )")
-        if not chain["segments"]:
-            for instance, kind, _, _ in chain["cells"]:
-                pins = "( IN SI ) ( OUT QN )" if kind == "flop" else "( IN D ) ( OUT Q ) ( BITS 0 )"
-                lines.append(f"      {def_name(instance)} {pins}")
+        for element in chain["elements"]:
+            if "tile" in element:
+                lines.append(f"      {element['tile']} ( IN {element['scan_in']} ) ( OUT {element['scan_out']} ) "
+                             f"( BITS {element['length']} )")
+            else:
+                pins = "( IN SI ) ( OUT QN )" if element["kind"] == "flop" else "( IN D ) ( OUT Q ) ( BITS 0 )"
+                lines.append(f"      {def_name(element['instance'])} {pins}")
         lines.append(f"    + STOP PIN {chain['scan_out']} ;")
     lines += ["END SCANCHAINS", "", "END DESIGN"]
     with open(path, "w") as file:

@@ -141,16 +141,28 @@ for {set column 0} {$column < 4} {incr column} {
 
 # register branches
 # The top's registers leave their multiplexer on a branch of their own, which gets its tree and is then
-# delayed to the registers inside the tiles: their clock pins' arrival and the insertion of the tile's view.
+# delayed to the registers inside one column's tiles: their clock pins' arrival and the mean insertion that
+# the tile's views give. The west end takes column 0's, whose phase it shares in shift. Every column tap
+# also has a branch for the reset registers of its two tiles, which stand at the tiles' reset pins.
 set branches {
-  core_west  {core west    u_scan_clocks.u_mux_core_west}
-  ring_west  {ring west    u_scan_clocks.u_mux_ring_west}
-  spine      {core column1 u_scan_clocks.u_mux_core_column1}
-  east       {core column3 u_scan_clocks.u_mux_core_column3}
+  core_west  {core west    u_scan_clocks.u_mux_core_west    0}
+  ring_west  {ring west    u_scan_clocks.u_mux_ring_west    0}
+  spine      {core column1 u_scan_clocks.u_mux_core_column1 1}
+  east       {core column3 u_scan_clocks.u_mux_core_column3 3}
+  reset0     {core column0 u_scan_clocks.u_mux_core_column0 0}
+  reset1     {core column1 u_scan_clocks.u_mux_core_column1 1}
+  reset2     {core column2 u_scan_clocks.u_mux_core_column2 2}
+  reset3     {core column3 u_scan_clocks.u_mux_core_column3 3}
+}
+set tile_reset_registers {}
+foreach tile_inst [tile_insts] {
+  lappend tile_reset_registers [lindex [tile_reset_cells $tile_inst] 0]
 }
 set branch_nets {}
 dict for {branch setting} $branches {
-  lassign $setting kind place mux
+  lassign $setting kind place mux column
+  set branch_column($branch) $column
+  set reset_branch [string match reset* $branch]
   set mux_output [[[$block findInst $mux.u_mux] findITerm Y] getNet]
   set registers {}
   set pending [list $mux_output]
@@ -161,15 +173,23 @@ dict for {branch setting} $branches {
       if {[[$inst getMaster] isBlock]} continue
       if {[string match u_scan_clocks.* [$inst getName]]} {
         lappend pending [[net_driver_of_inst $inst] getNet]
-      } else {
+      } elseif {$reset_branch == ($inst in $tile_reset_registers)} {
         lappend registers $iterm
       }
     }
+  }
+  if {![llength $registers]} {
+    utl::error FLW 84 "branch $branch has no registers behind $mux"
   }
   lassign [inst_centre [$block findInst $mux.u_mux]] x y
   set root_point [list [expr {double($x) / $dbu + 6.0}] [expr {double($y) / $dbu - 6 * $row_height}]]
   if {$place eq "west"} {
     set root_point [list $entry_x [expr {$below_srams - 2.0}]]
+  }
+  if {$reset_branch} {
+    set points [lmap iterm $registers {inst_centre [$iterm getInst]}]
+    set x_sum [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
+    set root_point [list [expr {double($x_sum) / [llength $points] / $dbu}] [expr {double($y) / $dbu + 4 * $row_height}]]
   }
   set branch_root($branch) $root_point
 
@@ -217,36 +237,42 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 set tile_pins(core) {}
 set tile_pins(ring) {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile} {
-    lappend tile_pins(core) [$inst findITerm clk_core]
-    lappend tile_pins(ring) [$inst findITerm clk_ring]
+for {set column 0} {$column < 4} {incr column} {
+  set column_pins(core,$column) {}
+  set column_pins(ring,$column) {}
+}
+foreach inst [tile_insts] {
+  set column [string index [$inst getName] end]
+  foreach kind {core ring} {
+    lappend tile_pins($kind) [$inst findITerm clk_$kind]
+    lappend column_pins($kind,$column) [$inst findITerm clk_$kind]
   }
 }
-# The tile's view gives its earliest and latest register as the min and max clock tree paths, and the
-# branches aim at their midpoint.
+# The mean insertion of the tile's registers comes with its views. The midpoint of the model's earliest and
+# latest register lies 10 ps after it at SS, which left the hold reference of the port budgets late.
 foreach kind {core ring} {
-  set tile_insertion($kind) [expr {([view_insertion $tile_views/${tile}_SS.lib clk_$kind min] + \
-    [view_insertion $tile_views/${tile}_SS.lib clk_$kind max]) / 2}]
+  set tile_insertion($kind) [view_mean_insertion $tile_views/${tile}_SS_insertion.txt clk_$kind]
 }
 
 dict for {branch setting} $branches {
   set kind [lindex $setting 0]
-  set target [expr {[mean_pin_arrival $tile_pins($kind)] + $tile_insertion($kind)}]
+  set target [expr {[mean_pin_arrival $column_pins($kind,$branch_column($branch))] + $tile_insertion($kind)}]
   set net [[[$block findInst clock_${branch}_root] findITerm Y] getNet]
   delay_to_target $net $branch_registers($branch) $target $delay_buffer $branch_root($branch) \
-    clock_${branch}_registers_delay
+    clock_${branch}_registers_delay $delay_trim_buffers
 }
 
 # sram clock pins to the tiles' registers
-# Each sram's gate drives its clock pin alone, and a delay between them brings the pin to the same target.
-set core_target [expr {[mean_pin_arrival $tile_pins(core)] + $tile_insertion(core)}]
+# Each sram's gate drives its clock pin alone, and a delay between them brings the pin to the west end's
+# target.
+set core_target [expr {[mean_pin_arrival $column_pins(core,0)] + $tile_insertion(core)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
   set clock_pin [$inst findITerm clk]
   set net [$clock_pin getNet]
   set point [lmap value [inst_centre [[net_driver $net] getInst]] {expr {double($value) / $dbu}}]
-  delay_to_target $net [list $clock_pin] $core_target $delay_buffer $point [$inst getName]_clock_delay
+  delay_to_target $net [list $clock_pin] $core_target $delay_buffer $point [$inst getName]_clock_delay \
+    $delay_trim_buffers
 }
 detailed_placement
 estimate_parasitics -placement
@@ -254,8 +280,12 @@ estimate_parasitics -placement
 # arrivals as built
 set file [open $build/cts_clocks.txt w]
 foreach kind {core ring} {
-  puts $file [format "tile clk_%s pins %6.1f ps, tile view insertion %6.1f ps" $kind \
+  puts $file [format "tile clk_%s pins %6.1f ps, tile view mean insertion %6.1f ps" $kind \
     [mean_pin_arrival $tile_pins($kind)] $tile_insertion($kind)]
+  for {set column 0} {$column < 4} {incr column} {
+    puts $file [format "column %d clk_%s tile registers %6.1f ps" $column $kind \
+      [expr {[mean_pin_arrival $column_pins($kind,$column)] + $tile_insertion($kind)}]]
+  }
 }
 dict for {branch setting} $branches {
   puts $file [format "%-10s registers %6.1f ps" $branch [mean_pin_arrival $branch_registers($branch)]]
@@ -280,18 +310,21 @@ set column0_shift [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core
 if {$west_shift > $column0_shift} {
   lassign [inst_centre [$block findInst u_scan_clocks.u_mux_core_column0.u_mux]] x y
   delay_to_target $phase_tap_net(0) $column0_pins [expr {$west_shift - $tile_insertion(core)}] $delay_buffer \
-    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_column0_delay
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_column0_delay \
+    $delay_trim_buffers
 } else {
   lassign [inst_centre [$block findInst u_scan_clocks.u_mux_core_west.u_mux]] x y
   delay_to_target $west_phase_net $branch_registers(core_west) $column0_shift $delay_buffer \
-    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_west_delay
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_west_delay \
+    $delay_trim_buffers
 }
 detailed_placement
 estimate_parasitics -placement
 set column0_shift [expr {[mean_pin_arrival $column0_pins] + $tile_insertion(core)}]
 lassign [inst_centre [$block findInst u_scan_clocks.u_mux_ring_west.u_mux]] x y
 delay_to_target $ring_phase_net $branch_registers(ring_west) $column0_shift $delay_buffer \
-  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_ring_west_delay
+  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3 * $row_height}]] clock_phase0_ring_west_delay \
+    $delay_trim_buffers
 detailed_placement
 estimate_parasitics -placement
 set file [open $build/cts_clocks.txt a]

@@ -33,8 +33,8 @@ cluster-all: cluster-final $(CLUSTER)/bumps.toml cluster-report $(CLUSTER)/final
 TILE_VIEWS ?= $(TILE)/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib
 
-$(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib $(TILE_VIEWS)/xec_tile_TT.lib $(TILE_VIEWS)/xec_tile_FF.lib: \
-  $(TILE_VIEWS).done ;
+$(TILE_VIEWS)/xec_tile.lef $(TILE_VIEWS)/xec_tile_SS.lib $(TILE_VIEWS)/xec_tile_TT.lib $(TILE_VIEWS)/xec_tile_FF.lib \
+  $(TILE_VIEWS)/xec_tile_SS_insertion.txt $(TILE_VIEWS)/xec_tile_FF_insertion.txt: $(TILE_VIEWS).done ;
 
 $(TILE)/early_views.stamp: $(TILE)/placed.odb flow/xec_cluster/tile_views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
 	$(call stamp)
@@ -94,7 +94,10 @@ $(CLUSTER)/placed.png: $(CLUSTER)/placed.odb flow/xec_cluster/picture.py
 	$(call run,$(OPENROAD) -python -exit flow/xec_cluster/picture.py $< $@,$(CLUSTER)/picture.log)
 
 # scan chains of the top, clock trees, routing
-CLUSTER_REPAIR_VIEWS := $(TILE_VIEW_FILES) $(TILE_VIEWS)/xec_tile_FF.lib
+# The clock tree aims the top's branches at the mean insertion of the tile's registers, which the routed
+# tile's views give beside their models.
+CLUSTER_REPAIR_VIEWS := $(TILE_VIEW_FILES) $(TILE_VIEWS)/xec_tile_FF.lib $(TILE_VIEWS)/xec_tile_SS_insertion.txt \
+  $(TILE_VIEWS)/xec_tile_FF_insertion.txt
 
 $(CLUSTER)/scan.stamp: $(CLUSTER)/placed.odb $(TILE_VIEW_FILES) flow/xec_cluster/scan.tcl $(CLUSTER_FLOW) $(CLUSTER_FLOW_SDC) FORCE
 	$(call stamp,$(TILE_VIEWS))

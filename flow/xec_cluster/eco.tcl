@@ -74,10 +74,10 @@ if {$step eq "route"} {
 
 # timing sessions
 # One SDC a session, because OpenSTA keeps the port budgets' reference pins across modes. The repair
-# session reads the flow's functional SDC with scan_en and test_mode free, and a child session looks at hold
-# in capture as sign-off holds the test pins, on the fast corner alone. Shift is left to the flat timing,
-# because column 2's inputs have no reference register at this level, and hold cells must not mend that.
-set hold_views {{capture held}}
+# session reads the flow's functional SDC with scan_en and test_mode free, and child sessions look at hold
+# in shift and capture as sign-off holds the test pins, on the fast corner alone. Every phase clocks
+# registers of the top, so the port budgets of every column have a reference register in shift too.
+set hold_views {{shift held} {capture held}}
 if {$step eq "hold"} {
   set mode $::env(ECO_MODE)
   if {$::env(ECO_SCAN_EN) eq "held"} {

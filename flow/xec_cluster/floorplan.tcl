@@ -125,6 +125,10 @@ foreach inst [insts_under {u_scan_clocks.}] {
   }
 }
 set result_logic [port_drivers [lmap bit [port_bits res_out] {$block findBTerm $bit}]]
+set tile_reset_logic {}
+foreach inst [tile_insts] {
+  lappend tile_reset_logic {*}[tile_reset_cells $inst]
+}
 # The column 3 multiplexer clocks the east edge, so every register behind it stands there too. The reset
 # register of the east edge had been placed at the spine centre, 140 um from its branch, and the tree's
 # repair gave it a copy of the branch root that left it 130 ps early.
@@ -136,14 +140,14 @@ while {[llength $pending]} {
     if {[[$inst getMaster] isBlock]} continue
     if {[string match u_scan_clocks.* [$inst getName]]} {
       lappend pending [[net_driver_of_inst $inst] getNet]
-    } elseif {$inst ni $result_logic} {
+    } elseif {$inst ni $result_logic && $inst ni $tile_reset_logic} {
       lappend result_logic $inst
     }
   }
 }
 set spine_logic {}
 foreach inst [insts_under {u_spine.}] {
-  if {$inst ni $result_logic} {
+  if {$inst ni $result_logic && $inst ni $tile_reset_logic} {
     lappend spine_logic $inst
   }
 }
@@ -183,6 +187,24 @@ foreach column {0 1 2 3 west} {
       fix_cell $inst $x [expr {$kind eq "core" ? $spine_axis : $spine_axis - $row_height}]
       set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $site_width}]
     }
+  }
+}
+
+# tile reset registers
+# Each tile's reset register stands in the spine beside the tile's reset pin, clear of the tap cells on the
+# axis, with the inverter that drives the pin next to it.
+foreach tile_inst [tile_insts] {
+  set pin_box [[$tile_inst findITerm rst_core_n] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set tile_box [$tile_inst getBBox]
+  if {[$tile_box yMin] > $spine_axis * $dbu} {
+    set y [expr {double([$tile_box yMin]) / $dbu - $macro_halo - 2 * $row_height}]
+  } else {
+    set y [expr {double([$tile_box yMax]) / $dbu + $macro_halo + $row_height}]
+  }
+  foreach inst [tile_reset_cells $tile_inst] {
+    fix_cell $inst $x $y
+    set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $site_width}]
   }
 }
 

@@ -160,6 +160,36 @@ proc clock_mux {iterm} {
   return ""
 }
 
+# The reset register of a tile instance, with the buffers and inverters between it and the tile's reset
+# pin, register first.
+proc tile_reset_cells {tile_inst} {
+  set cells {}
+  set net [[$tile_inst findITerm rst_core_n] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set cells [linsert $cells 0 $inst]
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+    set net [[first_input $inst] getNet]
+  }
+  utl::error FLW 42 "the reset pin of [$tile_inst getName] is driven by no register"
+}
+
+# The tile instances, n0 to n3 then s0 to s3.
+proc tile_insts {} {
+  set found {}
+  foreach row {n s} {
+    for {set column 0} {$column < 4} {incr column} {
+      lappend found [[ord::get_db_block] findInst u_tile_$row$column]
+    }
+  }
+  return $found
+}
+
 # A buffer at a point (um) on a net, for detailed placement to legalize. Returns the net that it drives.
 proc add_buffer {master name point net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -205,9 +235,10 @@ proc mean_pin_arrival {iterms} {
 }
 
 # Adds delay buffers ahead of a net until the mean clock arrival at the pins comes within half a buffer of a
-# target (ps). The buffers stand at a point (um) near the net's driver. The count is estimated from the
-# step that the buffers added so far gave, so a few rounds suffice.
-proc delay_to_target {net iterms target master point name} {
+# target (ps), then sizes the first buffer for the remainder. The buffers stand at a point (um) near the
+# net's driver. The count is estimated from the step that the buffers added so far gave, so a few rounds
+# suffice.
+proc delay_to_target {net iterms target master point name {trim_masters {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $point x y
   estimate_parasitics -placement
@@ -215,8 +246,10 @@ proc delay_to_target {net iterms target master point name} {
   set step 0.0
   set count 0
   set added 0
+  # The buffer next to the net drives its whole load and adds far more than each one ahead of it (80 against
+  # 22 ps on the west end's branch), so the step is taken from the second buffer on.
   for {set round 0} {$round < 8} {incr round} {
-    set wanted [expr {$step > 0 ? int(floor(($target - $arrival) / $step + 0.5)) : ($target > $arrival)}]
+    set wanted [expr {$step > 0 && $round > 1 ? int(floor(($target - $arrival) / $step + 0.5)) : ($target > $arrival)}]
     if {$wanted <= 0 || $count + $wanted > 80} break
     set added $wanted
     for {set index 0} {$index < $wanted} {incr index} {
@@ -248,6 +281,23 @@ proc delay_to_target {net iterms target master point name} {
     estimate_parasitics -placement
     set arrival [mean_pin_arrival $iterms]
   }
+
+  # The first buffer takes the size that brings the arrival nearest the target.
+  set first [[ord::get_db_block] findInst ${name}_0]
+  if {$count > 0 && $first ne "NULL" && [llength $trim_masters]} {
+    set best [list [expr {abs($arrival - $target)}] [[$first getMaster] getName] $arrival]
+    foreach trim $trim_masters {
+      $first swapMaster [[ord::get_db] findMaster $trim]
+      estimate_parasitics -placement
+      set trial [mean_pin_arrival $iterms]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $trim $trial]
+      }
+    }
+    $first swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set arrival [mean_pin_arrival $iterms]
+  }
   utl::info FLW 80 [format "%s: %d delay buffers, arrival %.1f ps against %.1f ps" $name $count $arrival $target]
   return $count
 }
@@ -263,6 +313,17 @@ proc view_insertion {path pin kind} {
   if {$start < 0 || ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
         $block -> value]} {
     utl::error FLW 81 "$path gives no ${kind}_clock_tree_path for $pin"
+  }
+  return $value
+}
+
+# The mean register insertion (ps) of a hardened block's clock pin, written beside its timing model.
+proc view_mean_insertion {path pin} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$pin (\[0-9.eE+-\]+)\$" $text -> value]} {
+    utl::error FLW 85 "$path gives no mean insertion for $pin"
   }
   return $value
 }

@@ -57,6 +57,88 @@ if {[llength $arrivals]} {
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   puts $file [format "%-14s mean insertion %6.1f ps" $clock [mean_clock_arrival $clock]]
 }
+
+# port budget references
+# at_mean_arrival names the register nearest each clock's mean arrival, which every port budget of that
+# clock counts from.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts $file [format "reference %-14s %s" $clock $pin]
+}
+
+# mean register arrival by column
+# A column's tile registers are reached at its two tiles' clock pins plus the mean insertion of the tile's
+# views. The top's registers are grouped by the multiplexer that clocks them, and the tile reset registers
+# by column.
+set column_arrivals {}
+set tile_reset_registers {}
+foreach tile_inst [tile_insts] {
+  lappend tile_reset_registers [lindex [tile_reset_cells $tile_inst] 0]
+}
+foreach tile_inst [tile_insts] {
+  set column [string index [$tile_inst getName] end]
+  foreach kind {core ring} {
+    set pin_arrival [get_property [get_pins [[$tile_inst findITerm clk_$kind] getName]] arrival_max_rise]
+    if {$pin_arrival eq "" || abs($pin_arrival) > 1e6} continue
+    dict lappend column_arrivals "column$column tile clk_$kind" \
+      [expr {$pin_arrival + [view_mean_insertion $tile_views/${tile}_${corner}_insertion.txt clk_$kind]}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+  set pin_arrival [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]
+  if {$pin_arrival eq "" || abs($pin_arrival) > 1e6} continue
+  set mux [clock_mux [$inst findITerm CLK]]
+  if {$inst in $tile_reset_registers} {
+    set group "[string map {u_mux_core_ {}} $mux] tile reset registers"
+  } elseif {$mux eq ""} {
+    set group "registers behind no multiplexer"
+  } else {
+    set group "$mux registers"
+  }
+  dict lappend column_arrivals $group $pin_arrival
+}
+foreach group [lsort [dict keys $column_arrivals]] {
+  set values [dict get $column_arrivals $group]
+  puts $file [format "arrival %-36s mean %6.1f ps over %4d" $group \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+}
+
+# operation inputs by column
+# The hold slack at each tile's operation pins, and the cells between the port's own buffer and the pin.
+set op_slacks {}
+set op_cells {}
+foreach tile_inst [tile_insts] {
+  set column [string index [$tile_inst getName] end]
+  foreach iterm [$tile_inst getITerms] {
+    if {![string match op_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$iterm getName]] slack_min]
+    if {$slack eq "" || abs($slack) > 1e6} continue
+    dict lappend op_slacks $column $slack
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set net [[first_input $cell] getNet]
+      if {![llength [$net getBTerms]]} {
+        dict incr op_cells "$column [expr {[string match HB* [[$cell getMaster] getName]] ? "delay" : "buffer"}]"
+      }
+    }
+  }
+}
+for {set column 0} {$column < 4} {incr column} {
+  if {![dict exists $op_slacks $column]} continue
+  set values [dict get $op_slacks $column]
+  set counts [lmap kind {delay buffer} {
+    expr {[dict exists $op_cells "$column $kind"] ? [dict get $op_cells "$column $kind"] : 0}
+  }]
+  puts $file [format "operation inputs column %d: hold worst %6.1f ps, mean %6.1f ps over %d pins, %s" $column \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] \
+    [format "%d delay cells and %d buffers after the port buffers" {*}$counts]]
+
+}
 close $file
 report_clock_skew -digits 1 >> $out.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out.txt

@@ -13,9 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Before the tree is built, every clock pin of the top hangs on a multiplexer output, directly or through
 # the tap buffer beside it.
 set block [ord::get_db_block]
+set tile_reset_registers {}
+foreach tile_inst [tile_insts] {
+  lappend tile_reset_registers [lindex [tile_reset_cells $tile_inst] 0]
+}
 set flops_behind {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $tile_reset_registers} continue
   set mux [clock_mux [$inst findITerm CLK]]
   if {$mux eq ""} {
     utl::error FLW 70 "[$inst getName] is clocked by no clock multiplexer"
@@ -32,6 +36,11 @@ dict for {chain setting} $scan_chains {
   }
 }
 set flop_count [tcl::mathop::+ {*}[lmap flops [dict values $flops_behind] {llength $flops}]]
+foreach flop $tile_reset_registers {
+  if {![string match SDFH* [[$flop getMaster] getName]]} {
+    utl::error FLW 74 "the tile reset register [$flop getName] is no scan flop"
+  }
+}
 if {$chained != $flop_count} {
   utl::error FLW 71 "$chained of $flop_count scan flops lie behind the multiplexers of a chain: [dict keys $flops_behind]"
 }
@@ -92,6 +101,23 @@ dict for {chain setting} $scan_chains {
   remove_dead_drivers $tie_net
   set lengths [lmap {kind order} $segments {string cat "[llength $order] $kind"}]
   utl::info FLW 73 "chain $chain, phase [dict get $setting phase]: [join $lengths {, }] flops"
+}
+
+# tile reset registers
+# A column's two reset registers join the column's chain where it passes from the north tile to the south
+# tile, so that each stays on its own column's phase and no port is added.
+for {set column 0} {$column < 4} {incr column} {
+  set south_in [[$block findInst u_tile_s$column] findITerm "scan_in\[$reset_chain\]"]
+  set link_net [$south_in getNet]
+  set north_out [[$block findInst u_tile_n$column] findITerm "scan_out\[$reset_chain\]"]
+  if {[net_driver $link_net] ne $north_out} {
+    utl::error FLW 75 "scan_in\[$reset_chain\] of u_tile_s$column is not driven by u_tile_n$column"
+  }
+  set order [lmap row {n s} {lindex [tile_reset_cells [$block findInst u_tile_$row$column]] 0}]
+  $south_in disconnect
+  $south_in connect [stitch_flops $link_net $order]
+  set chain [expr {$tile_chains * $column + $reset_chain}]
+  utl::info FLW 76 "chain $chain: [join [lmap flop $order {$flop getName}] {, }] between u_tile_n$column and u_tile_s$column"
 }
 global_connect
 

@@ -101,20 +101,18 @@ def main():
         entry = {"name": f"chain{chain}", "scan_in": f"scan_in[{chain}]", "scan_out": f"scan_out[{chain}]",
                  "phase": phase, "shift_clock": f"clk_scan_ph{phase}", "length": length,
                  "scan_out_inverted": out_inverted}
-        tiles = [element for element in elements if "tile" in element]
-        if tiles:
-            entry["segments"] = tiles
-        cells = [element for element in elements if "tile" not in element]
-        if cells:
-            entry["cells"] = cells
+        entry["elements"] = elements
         chains.append(entry)
-        print(f"scan_chains: chain {chain}, phase {phase}, {length} flops, "
-              f"{len(tiles)} tile segments, output {'inverted' if out_inverted else 'true'}")
+        tiles = [element for element in elements if "tile" in element]
+        print(f"scan_chains: chain {chain}, phase {phase}, {length} flops, {len(tiles)} tile segments, "
+              f"{len(elements) - len(tiles)} top cells, output {'inverted' if out_inverted else 'true'}")
 
     definition = {
         "design": block.getName(),
         "scan_enable": {"port": "scan_en", "shift": 1},
         "test_mode": {"port": "test_mode", "shift": 1},
+        "elements": "in shift order from scan_in: tile segments, named by tile instance and tile chain, and "
+                    "cells of the top",
         "inverted": "true where a cell holds, or the output port shows, the complement of the bit that entered "
                     "at scan_in; for a tile segment, at the tile's scan input",
         "tile_chains": sys.argv[2],

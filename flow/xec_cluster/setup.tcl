@@ -63,6 +63,8 @@ set scan_chains {16 {phase 0 core u_mux_core_west ring u_mux_ring_west}
                  17 {phase 1 core u_mux_core_column1}
                  18 {phase 3 core u_mux_core_column3}}
 set tile_chains 4
+# the tile chain that takes a column's two reset registers between its tiles
+set reset_chain 0
 set scan_buffer BUFx2_ASAP7_75t_L
 set scan_column_width 3.0
 set lockup_cell DLLx1_ASAP7_75t_L
@@ -81,6 +83,9 @@ set single_load_gate ICGx4_ASAP7_75t_L
 # between the corners. With LVT cells the branches balanced at SS reached their registers 90 ps before the
 # tiles' registers at FF.
 set delay_buffer BUFx4_ASAP7_75t_SL
+# Each step of delay buffers adds about 22 ps at SS. The first one is then sized among these for the rest.
+set delay_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                        BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set register_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set register_root_buffer BUFx12_ASAP7_75t_SL
 set setup_margin 10

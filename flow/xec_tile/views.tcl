@@ -17,6 +17,15 @@ read_spef $build/final.spef
 read_constraints $flow_sdc
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# mean register insertion
+# The model gives only the earliest and latest register of each clock. The cluster aims its own registers'
+# branches at the mean, which is written beside the model.
+set file [open $views/${design}_${corner}_insertion.txt w]
+foreach clock {clk_core clk_ring} {
+  puts $file [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $file
+
 # abstract
 if {$corner eq [lindex $view_corners 0]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
