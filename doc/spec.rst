@@ -309,8 +309,10 @@ powered up in. A scan clock pulse at a counter value ``p`` reaches column ``p`` 
 
 Column ``c`` of tiles (``u_tile_n{c}`` and ``u_tile_s{c}``) takes ``clk_scan_ph{c}`` on both its core and its
 ring clock in shift. The top's own registers stand behind clock multiplexers as well: those at the west end
-(memory unit, ring unit and their reset pipeline registers) take phase 0, those at the spine centre (bus, load, copy
-strobe and the per-tile reset registers) phase 1, and the ``res_out`` registers at the east edge phase 3. The multiplexers select the phase while ``scan_en`` is high.
+(memory unit, ring unit and their reset pipeline registers) take phase 0, those at the spine centre (bus, load and
+copy strobe) phase 1, and the ``res_out`` registers at the east edge phase 3. Each tile's reset register
+(``rst_tile_n[t]``) stands at the tile's reset pin and takes its own column's tap, so every phase also clocks
+registers of the top. The multiplexers select the phase while ``scan_en`` is high.
 
 Modes
 ~~~~~
@@ -334,8 +336,9 @@ Scan chains
 Each tile has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]`` at its spine edge. The tile's ring-segment
 flops form a segment of their own at the end of chain 3, entered through a lockup latch, because the core and ring
 trees reach them with different insertion. The top joins chain ``j`` of ``u_tile_n{c}`` to chain ``j`` of
-``u_tile_s{c}``, so no chain leaves its phase. Cluster chain ``4c+j`` (0 to 15) runs through column ``c``. The top's
-own flops form chains 16 (phase 0), 17 (phase 1) and 18 (phase 3).
+``u_tile_s{c}``, so no chain leaves its phase. Cluster chain ``4c+j`` (0 to 15) runs through column ``c``. Chain
+``4c`` also takes the column's two reset registers between its tiles, first that of ``u_tile_n{c}`` and then that
+of ``u_tile_s{c}``. The top's other flops form chains 16 (phase 0), 17 (phase 1) and 18 (phase 3).
 
 Resets
 ------
@@ -425,8 +428,11 @@ Clock distribution
 ``clk_core`` enters at the southwest corner. A balanced tree runs from the corner to the spine centre, to the
 centres of the west and east column pairs, to the four column taps, and from each tap north and south to the two
 tiles' clock pins. Each tap holds the two clock multiplexers of its column. The top's own registers hang on
-branches of the same insertion behind the root multiplexers or a tap's multiplexers. ``clk_ring`` follows the
-same topology with smaller buffers. The phase clocks run from their gates to the column taps and are balanced
+branches of the same insertion behind the root multiplexers or a tap's multiplexers: the west end's behind the
+roots, the spine centre's behind column 1's tap, the east edge's behind column 3's, and at every tap one branch
+for the reset registers of its two tiles. Each branch is delayed to the mean register arrival of one column's
+tiles (column 0's for the west end), their clock pins' arrival plus the mean insertion that the tile's views give.
+``clk_ring`` follows the same topology with smaller buffers. The phase clocks run from their gates to the column taps and are balanced
 within a column only.
 
 Insertion is budgeted at 395 ps of top tree and 200 ps in the tile, 595 ps in all, with 100 ps of skew over every
