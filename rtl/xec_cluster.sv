@@ -71,6 +71,7 @@ module xec_cluster
   logic                     copy_strobe;
   logic                     ring_copy;
   logic [3:0][3:0]          scan_link;
+  logic [3:0]               reset_scan;
 
   // clocks
   xec_scan_clocks u_scan_clocks (
@@ -160,7 +161,8 @@ module xec_cluster
     .ld_nets      (ld_nets),
     .copy_strobe  (copy_strobe),
     .ring_copy    (ring_copy),
-    .rst_tile_n   (rst_tile_n)
+    .rst_tile_n   (rst_tile_n),
+    .reset_scan   (reset_scan)
   );
 
   // tiles
@@ -275,7 +277,7 @@ module xec_cluster
     .ring_shift(chain_shift),
     .ring_out  (chain_out),
     .scan_en   (scan_en),
-    .scan_in   (scan_link[0]),
+    .scan_in   ({scan_link[0][3:1], reset_scan[0]}),
     .scan_out  (scan_out[3:0])
   );
 
@@ -298,7 +300,7 @@ module xec_cluster
     .ring_shift(chain_shift),
     .ring_out  (ring_link[6]),
     .scan_en   (scan_en),
-    .scan_in   (scan_link[1]),
+    .scan_in   ({scan_link[1][3:1], reset_scan[1]}),
     .scan_out  (scan_out[7:4])
   );
 
@@ -321,7 +323,7 @@ module xec_cluster
     .ring_shift(chain_shift),
     .ring_out  (ring_link[5]),
     .scan_en   (scan_en),
-    .scan_in   (scan_link[2]),
+    .scan_in   ({scan_link[2][3:1], reset_scan[2]}),
     .scan_out  (scan_out[11:8])
   );
 
@@ -344,7 +346,7 @@ module xec_cluster
     .ring_shift(chain_shift),
     .ring_out  (ring_link[4]),
     .scan_en   (scan_en),
-    .scan_in   (scan_link[3]),
+    .scan_in   ({scan_link[3][3:1], reset_scan[3]}),
     .scan_out  (scan_out[15:12])
   );
 

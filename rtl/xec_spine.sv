@@ -20,7 +20,8 @@ module xec_spine
   output logic [2*LOAD_NETS-1:0] ld_nets,
   input  logic                   copy_strobe,
   output logic                   ring_copy,
-  output logic [7:0]             rst_tile_n
+  output logic [7:0]             rst_tile_n,
+  output logic [3:0]             reset_scan
 );
 
   logic reset_first;
@@ -41,6 +42,12 @@ module xec_spine
   (* keep *)
   always_ff @(posedge clk_spine) begin
     reset_first <= rst_sync_n;
+  end
+
+  // A column's chain 4c passes its two reset registers between the tiles, north first, and the south tile's
+  // scan input takes the south register. A scan flop passes its bit on inverted, at QN.
+  for (genvar column = 0; column < 4; column++) begin : g_reset_scan
+    assign reset_scan[column] = ~rst_tile_n[4 + column];
   end
 
   always_ff @(posedge clk_spine) begin

@@ -105,17 +105,27 @@ dict for {chain setting} $scan_chains {
 
 # tile reset registers
 # A column's two reset registers join the column's chain where it passes from the north tile to the south
-# tile, so that each stays on its own column's phase and no port is added.
+# tile, so that each stays on its own column's phase and no port is added. The RTL already feeds the south
+# tile's scan input from its reset register, and leaves the north tile's scan output open.
 for {set column 0} {$column < 4} {incr column} {
-  set south_in [[$block findInst u_tile_s$column] findITerm "scan_in\[$reset_chain\]"]
-  set link_net [$south_in getNet]
-  set north_out [[$block findInst u_tile_n$column] findITerm "scan_out\[$reset_chain\]"]
-  if {[net_driver $link_net] ne $north_out} {
-    utl::error FLW 75 "scan_in\[$reset_chain\] of u_tile_s$column is not driven by u_tile_n$column"
-  }
   set order [lmap row {n s} {lindex [tile_reset_cells [$block findInst u_tile_$row$column]] 0}]
-  $south_in disconnect
-  $south_in connect [stitch_flops $link_net $order]
+  set south_in [[$block findInst u_tile_s$column] findITerm "scan_in\[$reset_chain\]"]
+  set source [[net_driver [$south_in getNet]] getInst]
+  while {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+    set source [[net_driver [[first_input $source] getNet]] getInst]
+  }
+  if {$source ne [lindex $order 1]} {
+    utl::error FLW 75 "scan_in\[$reset_chain\] of u_tile_s$column is driven from [$source getName], not its reset register"
+  }
+  set north_out [[$block findInst u_tile_n$column] findITerm "scan_out\[$reset_chain\]"]
+  set link_net [$north_out getNet]
+  if {$link_net eq "NULL"} {
+    set link_net [new_net scan_reset_link_$column]
+    $north_out connect $link_net
+  } elseif {[llength [net_loads $link_net]]} {
+    utl::error FLW 77 "scan_out\[$reset_chain\] of u_tile_n$column already has loads"
+  }
+  stitch_flops $link_net $order
   set chain [expr {$tile_chains * $column + $reset_chain}]
   utl::info FLW 76 "chain $chain: [join [lmap flop $order {$flop getName}] {, }] between u_tile_n$column and u_tile_s$column"
 }

@@ -74,7 +74,10 @@ set synchronizer_first {*u_*sync.first*}
 # Repair sees the slow corner for setup and the fast one for hold in one session.
 set repair_corners {SS FF}
 set clock_wire_layer M5
-set trunk_buffer(core) BUFx16f_ASAP7_75t_L
+# The core trunk is SLVT, as the tile's tree is. With LVT trunk buffers the routed trunk reached the tile clock
+# pins 406 to 415 ps after the corner pin at SS, and the flat timing's mean insertion came to 600.2 ps against
+# 595.
+set trunk_buffer(core) BUFx16f_ASAP7_75t_SL
 set trunk_buffer(ring) BUFx6f_ASAP7_75t_L
 set trunk_buffer(phase) BUFx6f_ASAP7_75t_L
 set trunk_spacing 110.0
