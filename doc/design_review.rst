@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5, and the layout
-runs added cases L1 to L7, which changed the floorplan, the clock structure or the grid. Each finding
+runs added cases L1 to L7, which changed the floorplan, the clock structure or the grid. Giving every scan phase
+registers of the top, a change made after release 1.0 for the sign-off of hold in shift on column 2's inputs, was
+reviewed against the built design and added cases P1 to P4. Each finding
 below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The state column says whether that test or run exists and what it showed.
 
@@ -194,3 +196,38 @@ it. The state column says whether that test or run exists and what it showed.
        under the 6 ps margin up to it.
      - Sign-off at the cluster, hold at FF +5.9 ps in func and capture, and the flat timing in every mode, with
        6,431 delay cells (cluster-route-7).
+   * - P1
+     - ``rst_tile_n[t]`` and the spine's first reset stage had the same input and clock, and synthesis merged them,
+       so one flop at the spine centre drove the reset pins of all eight tiles (chain 17 held 108 flops and no
+       ``rst_tile_n``). Clocked by column, it would still have left one flop per column.
+     - medium
+     - The eight reset registers and the spine's first stage carry a keep attribute, and synthesis asserts eight
+       reset registers. Each is placed at its tile's reset pin.
+     - ``synth_cells.txt`` lists eight tile reset registers, and the assertion fails on the RTL before the
+       change. The reset check of ``scripts/check_floorplan.py`` (CI and ``make signoff``) finds eight registers,
+       each behind its own column's multiplexer and at most 10 um from its tile's reset pin, and fails on a copy
+       with three of them broken.
+   * - P2
+     - Only the west end, the spine and the east edge had delayed register branches, so a register behind the
+       column 0 or column 2 tap would hang on the tap net beside the tile clock pins, about 190 ps at SS before
+       the tile registers: flat skew near 280 ps and a hold reference 124 ps early at FF.
+     - high
+     - Every tap has a branch for its two tiles' reset registers, delayed like the others. The delay search takes
+       its step from the second buffer, and the first buffer is then sized for the remainder.
+     - Flat timing skew at SS and FF, and sign-off's clocks check (release 1.1).
+   * - P3
+     - The top's chains are on phases 0, 1 and 3, and a phase 2 flop behind a phase 1 flop takes its new bit on
+       the same round, so it had no chain.
+     - high
+     - A column's two reset registers join chain ``4c`` where it passes from the north tile to the south tile. The
+       chain definition is one ordered list of tile segments and top cells, read so by the scan flush and the
+       chain tables.
+     - The scan flush through every chain, and the chain tables of the hand-off (release 1.1).
+   * - P4
+     - The top's branches aimed at the midpoint of the tile views' earliest and latest register, 10 ps at SS and
+       5.6 ps at FF after their mean, so sign-off read hold in shift about 5 ps kinder than the flat timing.
+     - low
+     - The tile's view sessions write the mean register insertion beside each model, and every branch aims at
+       its column's tiles: their clock pins' arrival plus that mean.
+     - The arrivals by column in the cluster's report at SS and FF, and the flat timing's hold in shift at FF
+       (release 1.1).

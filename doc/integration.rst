@@ -73,7 +73,9 @@ Clocks
 ``clk_core`` enters at the southwest corner from the chip spine, with ``clk_scan`` and ``clk_ring`` beside it.
 Inside the cluster a balanced tree runs from the corner pin to the spine centre, to the centres of the west and
 east column pairs, and to the four column taps, from which each tap feeds the clock pins of its two tiles. The
-top's own registers hang on branches that are delayed to the tiles' registers.
+top's own registers hang on branches that are delayed to the mean register arrival of one column's tiles: the west
+end's to column 0's, the spine centre's to column 1's, the east edge's to column 3's, and each tap's branch of
+its two tiles' reset registers to its own column's.
 
 The chip must deliver these clocks at the corner pins:
 
@@ -203,7 +205,7 @@ In shift, ``clk_scan`` runs at 1.25 ns (800 MHz) and the cluster divides it into
 pulses of one shift are phases 0, 1, 2 and 3 in this order, and pulse p clocks the chains of tile column p, so
 every chain moves one bit for every four pulses. The first pulse of every shift is phase 0, as the phase counter
 is cleared while ``scan_en`` is low, so a shift that stops early must be completed or the counter cleared by a
-mode change. A chain of 1,332 flops is loaded in 5,328 pulses, 6.66 us. The SRAMs are not scanned, and their
+mode change. The longest chain, of 1,334 flops, is loaded in 5,336 pulses, 6.67 us. The SRAMs are not scanned, and their
 clocks are stopped in shift.
 
 The chain table lists every chain and every cell of it in order, with the shift protocol in its ``protocol``
@@ -222,13 +224,14 @@ file                                           content
 ``LEVEL/scan/scan_chains.json``                the flow's chain definition, traced from the final database
 ============================================== ===============================================================
 
-The chains as handed off in handoff-2, the same as in handoff-1:
+The chains as built since cluster-route-8:
 
 ============ ========== ======= ======= ======== ==================================================================
 chains       phase      flops   lockups output   content
 ============ ========== ======= ======= ======== ==================================================================
-4c, 4c+1,    c (0 to 3) 1,332   0       true     chain j of ``u_tile_n{c}``, then chain j of ``u_tile_s{c}``
-4c+2
+4c           c (0 to 3) 1,334   0       true     chain 0 of ``u_tile_n{c}``, the reset registers of ``u_tile_n{c}``
+                                                 and ``u_tile_s{c}``, then chain 0 of ``u_tile_s{c}``
+4c+1, 4c+2   c          1,332   0       true     chain j of ``u_tile_n{c}``, then chain j of ``u_tile_s{c}``
 4c+3         c          1,330   2       true     chain 3 of both tiles of column c, each ending in its ring
                                                  segment behind a lockup latch
 16           0          294     1       true     the west end's registers, its ring registers behind a lockup latch
