@@ -28,6 +28,7 @@ TARGETS = {
         "ring_chain": 3,
         "core_clock": "clk_core",
         "ring_clock": "clk_ring",
+        "checks": ("utilization", "outline", "pins", "layers", "macros", "channels", "keepouts", "lanes", "scan"),
     },
     "xec_cluster": {
         "tile_master": "xec_tile",
@@ -36,6 +37,7 @@ TARGETS = {
         "reset_pin": "rst_core_n",
         "reset_distance_um": 10.0,
         "reset_chain": 0,
+        "checks": ("resets",),
     },
 }
 
@@ -640,6 +642,9 @@ def scan_source(iterm):
 def check_resets(block, target, report):
     """Each tile's reset register: its own, behind its column's core multiplexer, beside the tile's reset pin,
     and in the column's chain between the two tiles."""
+    if "reset_pin" not in target:
+        report.item("resets", [f"{block.getName()} has no tile reset registers to check"], "no targets")
+        return
     problems = []
     registers = {}
     limit = target["reset_distance_um"]
@@ -729,7 +734,7 @@ def main():
         "scan": lambda: check_scan(block, target, arguments.chains, report),
         "resets": lambda: check_resets(block, target, report),
     }
-    chosen = arguments.only.split(",") if arguments.only else list(checks)
+    chosen = arguments.only.split(",") if arguments.only else list(target["checks"])
     for name in chosen:
         if name not in checks:
             print(f"FAIL {name}: no such check")
