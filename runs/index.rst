@@ -32,6 +32,8 @@ flat-timing-2      xec_cluster  flat timing  +75.9     0         +6.1 (+6.4)  n/
 cluster-hold-1     xec_cluster  global route +12.8     0         +5.5         0         not routed   73,865
 cluster-route-7    xec_cluster  sign-off     +27.7     0         +6.5 (-263)  0         0 (5th)      73,865
 release-1.0        both         sign-off     +48.6     0         +6.1 (-267)  0         0 (7th)      73,865
+tile-route-4       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
+cluster-route-8    xec_cluster  sign-off     +29.7     0         +8.5 (+6.7)  0         0 (5th)      73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -63,3 +65,7 @@ the hold repair at FF alone and the estimate against extraction of the operation
 its hold is the flat timing's at FF, and in brackets sign-off's in shift.
 ``release-1.0.rst`` records release 1.0, one ``make signoff`` from a clean checkout of ``34494e4``, its hand-off
 and the release runs; its row gives the cluster's figures, which repeat cluster-route-6's.
+``tile-route-4.rst`` records the tile's ECO, views and reports with the SPEF read before the SDC, on the routed
+database of tile-route-3, whose netlist it repeats; its slack and hold are sign-off's, and its hold in brackets is
+shift mode. ``cluster-route-8.rst`` records the trial that gave every scan phase reset registers of the top; its
+slack is sign-off's, its hold the flat timing's at FF, and in brackets sign-off's in shift at FF.
