@@ -13,7 +13,7 @@ xec_cluster,hold_slack_ns,0.007019
 xec_cluster,max_delays_ns,16.176
 xec_cluster,ops_per_lane_slot,1
 xec_cluster,period_ns,1.176
-xec_cluster,power_mw,19.4788
+xec_cluster,power_mw,93.0387
 xec_cluster,setup_slack_ns,0.031057
 xec_cluster,synth_cells,2272
 xec_cluster,timed_endpoints,19119
