@@ -205,8 +205,8 @@ it. The state column says whether that test or run exists and what it showed.
        reset registers. Each is placed at its tile's reset pin.
      - ``synth_cells.txt`` lists eight tile reset registers, and the assertion fails on the RTL before the
        change. The reset check of ``scripts/check_floorplan.py`` (CI and ``make signoff``) finds eight registers,
-       each behind its own column's multiplexer and at most 10 um from its tile's reset pin, and fails on a copy
-       with three of them broken.
+       each behind its own column's multiplexer and at most 10 um from its tile's reset pin (1.7 um in release
+       1.1), and fails on a copy with three of them broken.
    * - P2
      - Only the west end, the spine and the east edge had delayed register branches, so a register behind the
        column 0 or column 2 tap would hang on the tap net beside the tile clock pins, about 190 ps at SS before
@@ -214,7 +214,9 @@ it. The state column says whether that test or run exists and what it showed.
      - high
      - Every tap has a branch for its two tiles' reset registers, delayed like the others. The delay search takes
        its step from the second buffer, and the first buffer is then sized for the remainder.
-     - Flat timing skew at SS and FF, and sign-off's clocks check (release 1.1).
+     - Flat timing skew at SS and FF, and sign-off's clocks check. In release 1.1 the flat skew is 86.6 ps at
+       SS and 59.6 ps at FF, the reset registers arrive within 5.8 ps of their columns' tiles at SS and FF, and
+       the clocks check passes.
    * - P3
      - The top's chains are on phases 0, 1 and 3, and a phase 2 flop behind a phase 1 flop takes its new bit on
        the same round, so it had no chain.
@@ -222,12 +224,13 @@ it. The state column says whether that test or run exists and what it showed.
      - A column's two reset registers join chain ``4c`` where it passes from the north tile to the south tile. The
        chain definition is one ordered list of tile segments and top cells, read so by the scan flush and the
        chain tables.
-     - The scan flush through every chain, and the chain tables of the hand-off (release 1.1).
+     - The scan flush through every chain, and the chain tables of the hand-off. In release 1.1 the flush passes
+       through all 19 chains, 178,129 bits with no miss, chains 0, 4, 8 and 12 at 1,334 flops each.
    * - P4
      - The top's branches aimed at the midpoint of the tile views' earliest and latest register, 10 ps at SS and
        5.6 ps at FF after their mean, so sign-off read hold in shift about 5 ps kinder than the flat timing.
      - low
      - The tile's view sessions write the mean register insertion beside each model, and every branch aims at
        its column's tiles: their clock pins' arrival plus that mean.
-     - The arrivals by column in the cluster's report at SS and FF, and the flat timing's hold in shift at FF
-       (release 1.1).
+     - The arrivals by column in the cluster's report at SS and FF, and the flat timing's hold in shift at FF.
+       In release 1.1 sign-off and the flat timing both read +7.0 ps in shift at FF.

@@ -7,16 +7,13 @@ its 32 bus nets east to the next cluster. It is clocked from the chip spine at i
 bumps over its whole area. Ports and their cycle-level behaviour are given in the interface document, and the
 functional rules in the specification.
 
-Release 1.0 (commit ``34494e4``) was built by one ``make signoff`` from a clean checkout and reproduced the netlists
-of tile-route-3 and cluster-route-6, so their figures are the release's. The tile is signed off: its sign-off run
-ends SIGNOFF PASS with 28 checks passed. The cluster is not signed off. Its sign-off run ends SIGNOFF OPEN with 30
-checks passed and the slack check open, on the pending list's row for the sign-off command's limit (see Open
-items). Each figure below names the run that measured it. Figures of cluster-route-4 and cluster-route-5 were
-measured on the tile of tile-route-2. The hand-off of release 1.0 is collected from its own databases; handoff-3
-held the same tile-route-3 and cluster-route-6, handoff-2 the tile of tile-route-2 and cluster of cluster-route-4.
-Since the release, the cluster's flow repairs hold at global route and on extraction (cluster-route-7), which
-leaves 6,431 hold cells on the inputs instead of 8,404 and the same sign-off verdict. That cluster is not in a
-release.
+Release 1.1 (commit ``74b3495``) was built in one clean build folder and signed off by ``make signoff``. Both levels
+are signed off: their sign-off runs end SIGNOFF PASS, with 28 checks passed at the tile and 31 at the cluster, and
+``signoff run --release`` passes at both. The hand-off of release 1.1 is collected from its own databases. Each
+figure below names the run that measured it. The tile of release 1.1 repeats the netlist of tile-route-3, so
+figures of tile-route-3 are the release's. Figures of cluster-route-4 and cluster-route-5 were measured on the tile
+of tile-route-2, and those of cluster-route-6 belong to release 1.0, whose cluster ended SIGNOFF OPEN on hold in
+shift at column 2's inputs.
 
 Outline and pins
 ----------------
@@ -83,8 +80,8 @@ The chip must deliver these clocks at the corner pins:
 clock          period                    at the pin
 ============== ========================= ===========================================================================
 ``clk_core``   1.176 ns (850 MHz at SS)  rising edge active, early enough that the cluster's registers, reached a
-                                         mean 559.5 ps later at SS and 389.2 ps later at FF (cluster-route-6,
-                                         flat timing), are clocked with the registers of the neighbouring partitions
+                                         mean 536.8 ps later at SS and 390.5 ps later at FF (release 1.1, flat
+                                         timing), are clocked with the registers of the neighbouring partitions
 ``clk_ring``   10 ns or longer           asynchronous to ``clk_core``
 ``clk_scan``   1.25 ns in shift          parked low in func and capture
 ============== ========================= ===========================================================================
@@ -103,21 +100,20 @@ The insertion is budgeted at 595 ps from the corner pin, 395 ps in the top's tre
 =============================================== ============== ============== ==================================
 item                                            SS             FF             run
 =============================================== ============== ============== ==================================
-corner pin to the tiles' ``clk_core`` pins      325.4 to 339.2 224.0 to 233.7 cluster-route-4, extracted
+corner pin to the tiles' ``clk_core`` pins      341.5 to 349.9 259.1 to 267.9 release 1.1, extracted
                                                 ps             ps             parasitics
 tile pin to the tile's registers, mean          189.9 ps       123.6 ps       tile-route-3
-corner pin to every register, mean              559.5 ps       389.2 ps       cluster-route-6, flat timing
-spread over the 20,082 ``clk_core`` registers   99.4 ps        78.3 ps        cluster-route-6, flat timing
+corner pin to every register, mean              536.8 ps       390.5 ps       release 1.1, flat timing
+spread over the 20,090 ``clk_core`` registers   86.6 ps        59.6 ps        release 1.1, flat timing
 =============================================== ============== ============== ==================================
 
-The tile of tile-route-3 clocks its 2,664 clock pins within 60.2 ps of each other (sign-off). The first row
-was measured with the tile of tile-route-2 and has not been measured again for cluster-route-6.
+The tile of tile-route-3 clocks its 2,664 clock pins within 60.2 ps of each other (sign-off).
 
-The spread meets its 100 ps in func and capture at SS and FF, with 0.6 ps to spare at SS. The earliest register is
-a result register of lane 9 in tile n0 (518.3 ps at SS), and the latest a configuration register of tile s2
-(617.7 ps). The top's 466 registers arrive at a mean 538.7 ps at SS, within the tiles' range (cluster-route-6).
+The spread meets its 100 ps in func and capture at SS and FF, with 13.4 ps to spare at SS. The earliest register
+is a ``res_out`` register at the east edge (495.4 ps at SS), and the latest a configuration register of tile n2
+(582.1 ps) (release 1.1, flat timing).
 
-In shift, each phase spreads over at most 86.1 ps at SS and 59.3 ps at FF (cluster-route-6, flat timing). The
+In shift, each phase spreads over at most 84.1 ps at SS and 56.3 ps at FF (release 1.1, flat timing). The
 west end's ring branch takes phase 0 through a buffer of its own, delayed to column 0's tiles; taken from the core
 branch's net, it had arrived about 95 ps early and spread phase 0 over 113.0 ps (cluster-route-4).
 
@@ -147,13 +143,13 @@ ports                                direction  budget            meaning
                                                                   by one period of the reset's own clock
 ==================================== ========== ================= ==============================================
 
-In cluster-route-6 every budget is met in func and capture at every corner, and the worst setup slack is +48.6 ps,
-from tile s3 to ``scan_out[15]``. In shift the 1,056 operation inputs and 4 scan inputs of column 2 miss hold by up
-to 267.4 ps at SS. Phase 2 clocks no register of the top, and sign-off's ``at_mean_arrival`` leaves the tiles'
-registers out of the mean, so the budget of those inputs has no reference register and is counted from the clock's
-source. The flat timing, which counts every budget from the registers' own mean arrival, meets hold in all four
-phases of shift, column 2's inputs included (+26.4 ps at SS, +6.4 ps at FF, cluster-route-6). No other port misses
-in shift.
+In release 1.1 every budget is met in every mode at every corner, and the worst setup slack is +31.1 ps, from tile
+s3 to ``scan_out[14]`` in func at SS. Each budget counts from the register of the top nearest the mean arrival of
+its clock, since sign-off leaves the hardened tiles out of that mean. In shift, phase 2 takes the reset register of
+tile n2 (``u_spine.rst_tile_n[2]``), which stands with column 2's tiles. In release 1.0 phase 2 had no register of
+the top, and column 2's inputs missed hold in shift by up to 267.4 ps at SS, counted from the clock's source. The
+operation inputs' worst hold at FF is +9.0 to +9.3 ps by column in func, and the flat timing meets hold in every
+phase of shift (+7.0 ps at FF).
 
 Neighbours
 ----------
@@ -239,11 +235,11 @@ chains       phase      flops   lockups output   content
 18           3          65      0       inverted the east edge's registers
 ============ ========== ======= ======= ======== ==================================================================
 
-The cluster holds 21,780 scan cells, nine of them lockup latches, and the tile 2,664 in four chains of 666, 666,
-666 and 665 flops. The scan flush passes through all 19 chains with 177,863 bits checked and no miss, the mode
-changes with every clock parked included (cluster-route-6), and through the tile's four chains with 18,798 bits
-and no miss (tile-route-3). Both flushes were also repeated on the hand-off netlists in handoff-2. No test tool
-has read the chain tables or the ScanDEF, which gives lockup latches ``BITS 0``.
+The cluster holds 21,788 scan cells, nine of them lockup latches, and the tile 2,664 in four chains of 666, 666,
+666 and 665 flops. The scan flush passes through all 19 chains with 178,129 bits checked and no miss, the mode
+changes with every clock parked included, and through the tile's four chains with 18,798 bits and no miss
+(release 1.1). Both flushes were also repeated on the hand-off netlists of release 1.1. No test tool has read the
+chain tables or the ScanDEF, which gives lockup latches ``BITS 0``.
 
 Power
 -----
@@ -261,8 +257,8 @@ Currents at SS (0.63 V) follow from the power of the runs:
 ================================================ ========== ============== ====================================
 load                                             power      current a rail run
 ================================================ ========== ============== ====================================
-cluster, sustained workload                      93.8 mW    149 mA         cluster-route-6
-cluster, 1.25 times the workload                 117.2 mW   186 mA         cluster-route-6, scaled
+cluster, sustained workload                      93.0 mW    148 mA         release 1.1
+cluster, 1.25 times the workload                 116.3 mW   185 mA         release 1.1, scaled
 cluster, shift, every flop on its 200 MHz phase  39.25 mW   62 mA          cluster-route-6 (``make ir-shift``)
 each tile, sustained workload                    9.19 mW    14.6 mA        tile-route-3
 each tile, shift                                 4.61 mW    7.3 mA         tile-route-3 (``make ir-shift``)
@@ -282,9 +278,9 @@ level and rail                        share        measured     run
 tile, VDD                             0.4%         0.334%       tile-route-3
 tile, VSS                             0.4%         0.317%       tile-route-3
 tile, shift, worst rail (VSS)         0.4%         0.100%       tile-route-3 (``make ir-shift``)
-cluster, VDD                          2.0%         1.37%        cluster-route-6
-cluster, VSS                          2.0%         1.12%        cluster-route-6
-cluster, shift, worst rail (VSS)      2.0%         0.373%       cluster-route-6 (``make ir-shift``)
+cluster, VDD                          2.0%         1.35%        release 1.1
+cluster, VSS                          2.0%         1.12%        release 1.1
+cluster, shift, worst rail (VSS)      2.0%         0.373%       release 1.1 (``make ir-shift``)
 ===================================== ============ ============ ===============================================
 
 On the grids of tile-route-2 and cluster-route-4 the top's drop at a tile's supply pins and the tile's own worst
@@ -335,41 +331,19 @@ same steps.
 Open items
 ----------
 
-The misses of sign-off and of the project's own checks, with their figures:
+No item of sign-off or of the project's own checks is open (release 1.1).
 
-====================== ============================================================ ===============================
-item                   figure                                                       run
-====================== ============================================================ ===============================
-cluster slack          column 2's 1,056 operation inputs and 4 scan inputs miss     cluster-route-6
-                       hold in shift by up to 267.4 ps at SS, a limit of the
-                       sign-off command
-====================== ============================================================ ===============================
+The flat timing cuts the SI checks of every scan flop whose SE the mode holds at 0, since such a flop takes D alone
+(flat-timing-2). The cluster's flow repairs hold to 6 ps, at global route and then on extraction by the ECO stage,
+in func, capture and shift. Its repair, ECO and report sessions read the SDC after the parasitics, as sign-off does,
+because ``at_mean_arrival`` takes its reference register from the arrivals present when the SDC is read; the tile's
+do so since tile-route-4. The repair added 8,404 hold cells in cluster-route-6, 6,431 in cluster-route-7 and 4,389
+in release 1.1, whose branches aim at the mean register arrival of their columns.
 
-The flat timing of cluster-route-6 passes in every mode at SS and FF (flat-timing-2, repeated by release 1.0), at
-+6.1 ps of hold at FF in func and capture, where that of cluster-route-5 had missed it by 0.2 ps on two operation
-inputs of column 1. It cuts the SI checks of every scan flop whose SE the mode holds at 0, since such a flop takes
-D alone, and so no longer reports the 11.6 ps by which the slowest scan input of tile n3 missed setup at SS in func
-and capture. The cluster's flow repairs hold to 6 ps, and its repair, ECO and report sessions read the SDC after the
-parasitics, as sign-off does, because ``at_mean_arrival`` takes its reference register from the arrivals present
-when the SDC is read. The repair added 8,404 hold buffers (cluster-route-6), against 1,783 in cluster-route-4, and
-6,431 once it moved to global route and the ECO stage (cluster-route-7).
-
-The tile's rows of slack, clocks and utilization are closed, and the tile of tile-route-3 passes sign-off. Its
-worst hold at FF is +1.3 ps in every mode, on the scan path from ``g_lane[9].u_lane.entries[5]`` to
-``u_exchange.remote_nets[16]``, its worst clock pin has 31.9 ps of slew at TT against 60 ps, and its routed cells
-fill 52.1% of the core. The cluster's ``levels`` check passes on it (cluster-route-6).
-
-The ``clk_op`` registers of a lane had hung on one delay BUFx12 beside their clock gate. A delay buffer that drives
-a net of registers is now placed at the registers' centre. ``scan_en`` has a tree of its own from placement on, and
-the repair on routed wires aims 20% below the slew limit instead of 24%, so the routed cells fit the core of 124
-row pairs at 52.1%. The tile's flow repairs hold to 5 ps. make runs the ECO stage of tile-eco-3 between the
-detailed route and the final stage at both levels. It repairs on the extracted parasitics what the flow's estimate
-left, and routes only the nets that it changed. In tile-route-3 it repaired 2 pins over the slew limit with one
-buffer and found no hold miss.
-
-The cluster's slack row is a limit of ``at_mean_arrival``. A shift-mode exception on column 2's inputs, proved
-by ``scripts/shift_exception_proof.py``, is refused by sign-off as a clocked port's hold (``port_hold``), and
-the flat timing, which meets that hold, stands in for it.
+The tile of tile-route-3 passes sign-off. Its worst hold at FF is +1.3 ps in every mode, on the scan path from
+``g_lane[9].u_lane.entries[5]`` to ``u_exchange.remote_nets[16]``, its worst clock pin has 31.9 ps of slew at TT
+against 60 ps, and its routed cells fill 52.1% of the core. The tile's views written before tile-route-4 placed
+every output about 25 ps early at SS (``runs/tile-route-4.rst``).
 
 The rebuilt levels close the items of the earlier ones. The cluster of cluster-route-6 routes with no marker and
 passes sign-off's routing, drc, lvs, electrical, clocks, ir and levels checks, port register skew and clock-pin

@@ -564,14 +564,14 @@ spine to the far column taps.
 =================================== ========= ================ ================ ===================================
 part                                budget    SS               FF               run
 =================================== ========= ================ ================ ===================================
-corner pin to the tiles' pins       395 ps    325.4 to 339.2   224.0 to 233.7   cluster-route-4, extracted
+corner pin to the tiles' pins       395 ps    341.5 to 349.9   259.1 to 267.9   release 1.1, extracted
                                               ps               ps               parasitics
 tile pin to the tile's registers    200 ps    189.9 ps         123.6 ps         tile-route-3
-corner pin to every register, mean  595 ps    559.5 ps         389.2 ps         cluster-route-6, flat timing
+corner pin to every register, mean  595 ps    536.8 ps         390.5 ps         release 1.1, flat timing
 =================================== ========= ================ ================ ===================================
 
-The first row was measured on cluster-route-4, which holds the tile of tile-route-2, whose tree took 192.3 ps at SS
-and 127.6 ps at FF. In that run the two parts agree with the flat figure, as the tiles' registers arrive at a mean
+On cluster-route-4, which holds the tile of tile-route-2, whose tree took 192.3 ps at SS and 127.6 ps at FF, the
+tiles' pins stood at 325.4 to 339.2 ps at SS. In that run the two parts agree with the flat figure, as the tiles' registers arrive at a mean
 526.0 ps at SS in the flat timing, which less the tile's 192.3 ps leaves 333.7 ps for the top, against a mean of
 332.1 ps at the tiles' pins. The top's tree thus uses about 334 of its 395 ps and the tile 192 of its 200 ps, and
 69 ps of the 595 ps remain at SS. The flow's estimate of the top's tree on estimated parasitics put the tiles' pins
@@ -581,20 +581,24 @@ On the tile of tile-route-3 the tiles' registers arrive at a mean 560.0 ps at SS
 cluster-route-6, which less the tile's 189.9 ps leaves 370.1 ps for the top. The mean over every register is
 559.5 ps, so 35.5 ps of the 595 ps remain at SS, and the spread is 99.4 ps against its 100 ps.
 
+With LVT trunk buffers the routed trunk of cluster-route-8 reached the tiles' pins at 406 to 415 ps at SS, and the
+mean over every register came to 600.2 ps. The core trunk is SLVT since. In release 1.1 the mean over every
+register is 536.8 ps at SS, so 58.2 ps of the 595 ps remain, and the spread is 86.6 ps.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The drop of a linear grid scales with the current it carries. A 3% drop at 1.25 times the workload's power is
 therefore 3% / 1.25 = 2.4% at the workload's own power. It is shared as 0.4% in the tile, from its M6 pins to its
 cells, and 2.0% in the cluster's grid, from the bumps to the tiles' pins, and 0.4% + 2.0% = 2.4%. At 0.63 V the
-shares are 2.52 mV and 12.6 mV. The tile draws 9.19 mW at the workload (tile-route-3) and the cluster 93.8 mW
-(cluster-route-6).
+shares are 2.52 mV and 12.6 mV. The tile draws 9.19 mW at the workload (tile-route-3) and the cluster 93.0 mW
+(release 1.1).
 
 =================================== ========= ========= ========= =================================================
 grid                                share     VDD       VSS       run
 =================================== ========= ========= ========= =================================================
 tile                                0.4%      0.334%    0.317%    tile-route-3
-cluster                             2.0%      1.37%     1.12%     cluster-route-6
+cluster                             2.0%      1.35%     1.12%     release 1.1
 =================================== ========= ========= ========= =================================================
 
 The tile's straps run from edge to edge, 20 M5 pairs at 5.226 um and 14 M6 pairs at 5.056 um, because with a fixed

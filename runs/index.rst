@@ -34,6 +34,7 @@ cluster-route-7    xec_cluster  sign-off     +27.7     0         +6.5 (-263)  0 
 release-1.0        both         sign-off     +48.6     0         +6.1 (-267)  0         0 (7th)      73,865
 tile-route-4       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
 cluster-route-8    xec_cluster  sign-off     +29.7     0         +8.5 (+6.7)  0         0 (5th)      73,865
+release-1.1        both         sign-off     +31.1     0         +7.4 (+7.0)  0         0 (8th)      73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -69,3 +70,6 @@ and the release runs; its row gives the cluster's figures, which repeat cluster-
 database of tile-route-3, whose netlist it repeats; its slack and hold are sign-off's, and its hold in brackets is
 shift mode. ``cluster-route-8.rst`` records the trial that gave every scan phase reset registers of the top; its
 slack is sign-off's, its hold the flat timing's at FF, and in brackets sign-off's in shift at FF.
+``release-1.1.rst`` records release 1.1, built in one clean folder and signed off by ``make signoff`` at
+``74b3495``, with its hand-off and release runs; its row gives the cluster's figures, with sign-off's hold in
+shift at FF in brackets.
