@@ -134,16 +134,25 @@ $(TILE)/check_final.txt: $(TILE)/final.odb scripts/check_floorplan.py
 	  [ $$status -eq 0 ] && mv $@.new $@
 
 # timing views, one corner a session
+# Each view is the model's pin list with tables measured on the extracted tile over the edge and load
+# ranges of scripts/view_ranges.toml (scripts/view_tables.py). The corners run side by side.
 TILE_VIEW_CORNERS := SS TT FF
-$(TILE)/views.stamp: $(TILE)/final.odb flow/xec_tile/views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) FORCE
+VIEW_SCRIPTS := scripts/view_tables.py scripts/view_common.py scripts/view_timing.tcl scripts/view_ranges.toml
+VIEW_THREADS := 4
+$(TILE)/views.stamp: $(TILE)/final.odb flow/xec_tile/views.tcl $(TILE_FLOW) $(TILE_FLOW_SDC) $(VIEW_SCRIPTS) FORCE
 	$(call stamp)
 
 # The abstract comes with the SS session. views.done lists what the sessions wrote.
 $(TILE)/views.done: $(TILE)/views.stamp
 	@mkdir -p $(TILE)/views
 	for corner in $(TILE_VIEW_CORNERS); do \
-	  $(call run,BUILD=$(TILE) VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_tile/views.tcl,$(TILE)/views/views_$$corner.log); \
-	done
+	  ( $(call run,BUILD=$(TILE) VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_tile/views.tcl,$(TILE)/views/views_$$corner.log) && \
+	  $(call run,$(PYTHON) scripts/view_tables.py --level xec_tile --corner $$corner \
+	    --skeleton $(TILE)/views/skeleton/xec_tile_$$corner.lib --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
+	    --work $(TILE)/views/tables --out $(TILE)/views/xec_tile_$$corner.lib --threads $(VIEW_THREADS) \
+	    --clock-points 4,$(TILE)/views/tables_$$corner.log) ) & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 	sha256sum $(TILE)/views/xec_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/xec_tile_$(corner).lib \
 	  $(TILE)/views/xec_tile_$(corner)_insertion.txt) > $@
 
@@ -242,6 +251,7 @@ include flow/scan_flush.mk
 include flow/flat_timing.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/view_check.mk
 
 # testbench and the project's own simulations
 .PHONY: bench fourstate scan-clocks ci ci-function ci-early
@@ -280,7 +290,7 @@ ci: ci-function fourstate scan-clocks ci-flow ci-early
 # every level to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
 # Each step runs even when one before it fails, and make signoff fails if any of them did.
-SIGNOFF_STEPS := fourstate scan-clocks scan-flush flat-timing ir-shift targets
+SIGNOFF_STEPS := fourstate scan-clocks scan-flush flat-timing ir-shift targets view-check
 signoff: tile-all cluster-all
 	status=0; \
 	signoff run signoff/xec_tile.toml || status=1; \

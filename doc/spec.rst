@@ -467,6 +467,46 @@ static IR drop    3% at 1.25 times the workload power is 2.4% at the workload's 
 SLVT              at most 28% of instances; LVT is the first flavour, for flops and clock buffers
 ================= ================================================================================
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each level is timed by the next through its Liberty views at SS, TT and FF: the cluster times its eight tiles by
+the tile's views, and the chip times its 48 clusters by the cluster's. At no pin may a view's setup or hold
+constraint, or its clock-to-output arc, be more than 5 ps optimistic against the extracted layout, in any mode that
+the view serves, over the ranges below. Both sides are measured from the block's own clock pin, with that pin
+driven at the edge of the range, so that no port budget's reference enters the comparison.
+
+=========== ===================== ================ ==================
+level       input edge            clock pin edge   output load
+=========== ===================== ================ ==================
+tile        5 to 200 ps           10 to 40 ps      1 to 25 fF
+cluster     5 to 200 ps           10 to 50 ps      1 to 25 fF
+=========== ===================== ================ ==================
+
+The ranges hold at every corner and for every pin class. 200 ps is the transition limit of both levels, the tile's
+clock pins see 14 to 30 ps in the cluster, and the cluster's clocks are driven by the chip's spine. The views carry
+the upper ends as each input's ``max_transition`` and each output's ``max_capacitance``, so that the next level's
+slew and capacitance checks keep every pin inside its range.
+
+A scalar constraint is true only near the edge that it was taken at, and the first cell of many inputs is a hold
+delay cell, whose delay moves steeply with its input edge. The views therefore hold tables. Every setup and hold
+constraint is a table of the data edge and the clock pin's edge, and every clock-to-output arc and its transition a
+table of the clock pin's edge and the load. ``scripts/view_tables.py`` measures them on the extracted netlist, the
+cluster flat with each tile by its own netlist and parasitics, at seven data edges and loads and three clock edges
+(five and three at the cluster), between the ends of each range in equal ratios.
+
+The next level derates a view's delay arcs as its own cells but no check, so on-chip variation is applied in two
+places. The constraints are measured with the sign-off derates (5% each way on cells and nets, 10% on the SRAM).
+The arcs are written at the max path divided by 1.05, and the next level gives them 1.05 late and 0.90 early. One
+table serves both path delays, and a min path through the kit's cells, which take their minimum pin capacitance
+there, comes out up to 3.6% shorter than 0.95 of the max at SS, so 0.95 early would leave an arc about 10 ps
+optimistic for hold. The cluster's SDC gives its tile instances these derates.
+
+The tile's view serves func, shift and capture. In shift both of its clock pins carry the column's phase, and every
+arc names the pin it is timed from. The cluster's view serves func and capture. Its shift phases are generated
+inside the cluster, so shift is handed off as the final netlist, the SPEF and the shift SDC, and is timed from
+them.
+
 Sizes and margins from the runs
 -------------------------------
 

@@ -8,10 +8,10 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := xec_tile xec_cluster
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-.PHONY: handoff handoff-views handoff-scan handoff-scan-bad handoff-ir handoff-ir-bad handoff-check \
+.PHONY: handoff handoff-views handoff-scan handoff-scan-bad handoff-ir handoff-ir-bad handoff-check handoff-view-check \
   handoff-check-bad handoff-readme
 
-HANDOFF_STEPS := handoff-views handoff-scan handoff-ir handoff-check handoff-readme
+HANDOFF_STEPS := handoff-views handoff-scan handoff-ir handoff-check handoff-view-check handoff-readme
 handoff: tile-all cluster-all
 	for step in $(HANDOFF_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -157,3 +157,10 @@ handoff-check-bad:
 # README and manifest of the hand-off folder
 handoff-readme:
 	$(PYTHON) scripts/handoff_readme.py --handoff $(HANDOFF)
+
+# views against the extracted layouts
+handoff-view-check: view-check
+	@mkdir -p $(HANDOFF_CHECK)
+	for part in xec_tile xec_cluster in_place; do \
+	  cp $(VIEW_CHECK)/$$part/report.txt $(HANDOFF_CHECK)/view_check_$$part.txt || exit 1; \
+	done

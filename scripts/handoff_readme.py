@@ -31,6 +31,8 @@ FILES = [
     (r"check/scan_flush_(xec_tile|xec_cluster)\.txt", "scan flush of {level} on this folder's netlists, with the chain table"),
     (r"check/scan_flush_bad\.txt", "the scan flush on a chain table with two cells swapped, which it must fail"),
     (r"check/ir_bad\.txt", "the IR collection on a missing and a wrong report, which it must fail"),
+    (r"check/view_check_(xec_tile|xec_cluster)\.txt", "the views of {level} against its extracted layout, alone"),
+    (r"check/view_check_in_place\.txt", "the tile's views against the tiles in place in the cluster"),
     (r"README", "this file, written by scripts/handoff_readme.py"),
     (r"MANIFEST", "sha256 of every other file listed here"),
 ]
@@ -60,6 +62,17 @@ budgets count from the propagated mean arrival as they do at sign-off.
 
 The Liberty views give VDD and VSS as input pins without capacitance, as write_timing_model writes them,
 while the abstracts give them as supply pins.
+
+Timing views
+------------
+
+Every setup and hold constraint of the views is a table of the data edge and the clock pin's edge, and
+every clock-to-output arc a table of the clock pin's edge and the load, measured on the extracted layout.
+They hold within 5 ps over each input's max_transition, each output's max_capacitance and the clock edges
+of the integration notes. The constraints include on-chip variation. The arcs do not: time them with a
+late derate of 1.05 and an early derate of 0.90. The cluster's view covers func and capture. Shift is
+timed at the next level from xec_cluster/final.v, final.spef and constraints/xec_cluster/shift.sdc, because
+the cluster makes its shift phases inside.
 
 Scan
 ----

@@ -8,6 +8,12 @@ set_timing_derate -late -net_delay 1.05
 # The sram has one Liberty view for every corner, so its cells take 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# A tile view's output arcs are one table for both path delays, written at its max paths without derate.
+# The tile's min paths see the kit cells' smaller minimum pin capacitance and come out up to 3.6% shorter
+# than 0.95 of the max at SS, so the view's arcs take 0.90 early. Flat sessions have no such cell.
+if {[llength [get_lib_cells -quiet */xec_tile]]} {
+  set_timing_derate -early -cell_delay 0.90 [get_cells u_tile_*]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

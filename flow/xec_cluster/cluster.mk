@@ -168,15 +168,23 @@ $(CLUSTER)/scan_chains.json: $(CLUSTER)/final.odb $(TILE_CHAINS) flow/xec_cluste
 	$(call run,$(OPENROAD) -python -exit flow/xec_cluster/scan_chains.py $(CLUSTER)/final.odb $(TILE_CHAINS) $@,$(CLUSTER)/scan_chains.log)
 
 # timing views of the cluster, one corner a session
+# The tables are measured on the cluster flat, every tile by its own netlist and parasitics, the corners
+# side by side.
 $(CLUSTER)/views.stamp: $(CLUSTER)/final.odb $(CLUSTER_REPAIR_VIEWS) flow/xec_cluster/views.tcl $(CLUSTER_FLOW) \
-  $(CLUSTER_FLOW_SDC) FORCE
+  $(CLUSTER_FLOW_SDC) $(TILE)/final.odb $(VIEW_SCRIPTS) FORCE
 	$(call stamp,$(TILE_VIEWS))
 
 $(CLUSTER)/views.done: $(CLUSTER)/views.stamp
 	@mkdir -p $(CLUSTER)/views
 	for corner in $(TILE_VIEW_CORNERS); do \
-	  $(call run,BUILD=$(CLUSTER) TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_cluster/views.tcl,$(CLUSTER)/views/views_$$corner.log); \
-	done
+	  ( $(call run,BUILD=$(CLUSTER) TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -no_splash -exit flow/xec_cluster/views.tcl,$(CLUSTER)/views/views_$$corner.log) && \
+	  $(call run,$(PYTHON) scripts/view_tables.py --level xec_cluster --corner $$corner \
+	    --skeleton $(CLUSTER)/views/skeleton/xec_cluster_$$corner.lib --netlist $(CLUSTER)/final.v \
+	    --spef $(CLUSTER)/final.spef --tile-netlist $(TILE)/final.v --tile-spef $(TILE)/final.spef \
+	    --work $(CLUSTER)/views/tables --out $(CLUSTER)/views/xec_cluster_$$corner.lib --threads $(VIEW_THREADS) \
+	    --data-points 5,$(CLUSTER)/views/tables_$$corner.log) ) & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 	sha256sum $(CLUSTER)/views/xec_cluster.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(CLUSTER)/views/xec_cluster_$(corner).lib) > $@
 
 # routed timing in every mode at SS and FF, one session each
