@@ -53,7 +53,7 @@ def write_group(lines, indent, name, template, first, second, rows):
     lines.append(f"{indent}}}")
 
 
-def pin_groups(pin, direction, clocks, values, data, clock_edges, loads, late):
+def pin_groups(pin, direction, clocks, values, data, clock_edges, loads, late, guard):
     indent = "      "
     lines = []
     for clock in clocks:
@@ -66,7 +66,7 @@ def pin_groups(pin, direction, clocks, values, data, clock_edges, loads, late):
                 shaped = {(data_index, clock_index): pair for (clock_index, data_index), pair in measured.items()}
                 groups = []
                 for transition, name in ((0, "rise_constraint"), (1, "fall_constraint")):
-                    rows = table_rows(shaped, len(data), len(clock_edges), transition, 1.0, max)
+                    rows = table_rows(shaped, len(data), len(clock_edges), transition, 1.0, max, guard)
                     if rows:
                         groups.append((name, rows))
                 if not groups:
@@ -88,8 +88,8 @@ def pin_groups(pin, direction, clocks, values, data, clock_edges, loads, late):
             groups = []
             for transition, delay_name, slew_name in ((0, "cell_rise", "rise_transition"),
                                                        (1, "cell_fall", "fall_transition")):
-                rows = table_rows(shaped, len(clock_edges), len(loads), transition, late, max)
-                slew_rows = table_rows(slew_shaped, len(clock_edges), len(loads), transition, 1.0, max)
+                rows = table_rows(shaped, len(clock_edges), len(loads), transition, late, max, guard)
+                slew_rows = table_rows(slew_shaped, len(clock_edges), len(loads), transition, 1.0, max, 0.0)
                 if rows and slew_rows:
                     groups.append((delay_name, rows))
                     groups.append((slew_name, slew_rows))
@@ -104,7 +104,7 @@ def pin_groups(pin, direction, clocks, values, data, clock_edges, loads, late):
     return lines
 
 
-def table_rows(shaped, first, second, transition, scale, pessimist):
+def table_rows(shaped, first, second, transition, scale, pessimist, margin):
     found = [pair[transition] for pair in shaped.values() if pair[transition] is not None]
     if not found:
         return None
@@ -115,7 +115,7 @@ def table_rows(shaped, first, second, transition, scale, pessimist):
         for column in range(second):
             pair = shaped.get((row, column))
             value = pair[transition] if pair and pair[transition] is not None else fill
-            numbers.append(f"{value / scale:.3f}")
+            numbers.append(f"{(value + margin) / scale:.3f}")
         rows.append('"' + ", ".join(numbers) + '"')
     return rows
 
@@ -164,7 +164,8 @@ def rewrite(skeleton, values, clocks, data, clock_edges, loads, ranges):
             head.append(f"      max_transition : {ranges['data_edge'][1]:.2f};")
         else:
             head.append(f"      max_capacitance : {ranges['output_load'][1]:.2f};")
-        groups = pin_groups(name, direction, clocks, values, data, clock_edges, loads, ranges['arc_derate'][1])
+        groups = pin_groups(name, direction, clocks, values, data, clock_edges, loads, ranges['arc_derate'][1],
+                            ranges['guard'])
         if groups:
             written += 1
         output.append("\n".join(head + groups + ["    }"]) + "\n")
