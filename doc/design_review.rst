@@ -6,7 +6,8 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 the design's own hazards. A second reading of the plan and the requirements added cases C1 to C5, and the layout
 runs added cases L1 to L7, which changed the floorplan, the clock structure or the grid. Giving every scan phase
 registers of the top, a change made after release 1.0 for the sign-off of hold in shift on column 2's inputs, was
-reviewed against the built design and added cases P1 to P4. Each finding
+reviewed against the built design and added cases P1 to P4. Holding the hand-off views to the extracted layout,
+after release 1.1, was reviewed against that release's files and added cases V1 to V5. Each finding
 below gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The state column says whether that test or run exists and what it showed.
 
@@ -234,3 +235,57 @@ it. The state column says whether that test or run exists and what it showed.
        its column's tiles: their clock pins' arrival plus that mean.
      - The arrivals by column in the cluster's report at SS and FF, and the flat timing's hold in shift at FF.
        In release 1.1 sign-off and the flat timing both read +7.0 ps in shift at FF.
+   * - V1
+     - Both view sessions drove the clocks ideally and the model writer set the derates aside, so every
+       constraint took a nominal in-tile clock delay from an ideal edge: 173.2 ps at SS and 116.1 ps at FF, where in
+       place the tile registers are clocked about 190 and 125 ps after the tile's clock pin, about 9 ps of hold
+       optimism at FF on the operation pins.
+     - high
+     - Every constraint is a table of the data edge and the clock pin's edge, measured with the sign-off derates.
+       The arcs carry no derate and the next level gives them 1.05 late and 0.90 early, as the integration notes
+       say and the cluster's SDC does for its tiles.
+     - ``make view-check``: the tile alone at the ends of its ranges and in place, hold at FF on the operation
+       pins included. Release 1.1's views were up to 30.5 ps optimistic on the operation pins' hold at the tile
+       alone and 26.6 ps in place (views-1). In cluster-route-9 they are 1.8 ps pessimistic alone and at most
+       2.8 ps optimistic in place.
+   * - V2
+     - With the SPEF read before the SDC, the 10 fF output load may be counted twice in the arcs, which then are
+       12 to 13 ps optimistic for hold at FF at the top's receivers.
+     - high
+     - Traced: OpenSTA keeps the output load of the first delay calculation after the parasitics are read, and the
+       model writer's loads came on top of the SDC's 10 fF. Every view measurement reads the parasitics again after
+       each change of load, and the model now gives only the pin list.
+     - The cause in views-1 (a session that sets three loads with and without reading the SPEF again).
+       ``make view-check`` compares every output at both ends of its load range and inside it. Release 1.1's tile
+       arcs were up to 35.9 ps optimistic for hold at the tile alone; in cluster-route-9 every output arc of both
+       levels is within 4.7 ps (the cluster's ``res_out`` min at SS).
+   * - V3
+     - The views were written from ``func.sdc``, and a cluster view has no shift arcs, since the phases are
+       generated inside it, while a check that counts untimed pins would still pass on ``clk_core``.
+     - high
+     - The check compares every mode that a view serves at SS, TT and FF and fails on a pin that the layout times
+       against its mode's own clocks and the view does not. The tile's view serves all three modes. Shift at the
+       cluster is handed off as the netlist, the SPEF, the tile's views and the shift SDC.
+     - ``make view-check`` per mode, and ``view-check-bad``, which must fail on a tile view with the arcs of
+       ``op_valid[3]`` removed, and does. The hand-off's read-back times the cluster's shift SDC on its netlist
+       and SPEF. In cluster-route-9 the tile's view holds in shift within 1.6 ps in place.
+   * - V4
+     - In place, ``at_mean_arrival`` counts the operation ports from the mean of about 20,000 registers in a flat
+       session and from the top's registers on the views, about 20 ps apart, none of it the view's; and each tile
+       pin is seen only at its present driver's edge.
+     - medium
+     - Each level alone is compared from its own clock pin at both ends of every range. The in-place run counts
+       every port budget from the clock's ideal edge on both sides, so that the slack at each tile pin differs by
+       the view's error alone.
+     - ``make view-check``, both runs. The in-place run also reads the edge at every tile pin: 5.3 to 173.7 ps on
+       the inputs and 7.5 to 28.0 ps on the clock pins in cluster-route-9, inside the tile's ranges.
+   * - V5
+     - A buffer at the pin alone does not reach 5 ps: at SS a BUFx2 takes 20.6 ps at a 10 ps edge and 33.5 ps at
+       80 ps, and the top's hold cells give the tile pins 30 to 64 ps edges.
+     - medium
+     - No buffer was added. The constraints are tables over the whole range of input edges, 5 to 200 ps, so the
+       first cell's dependence on its edge, a delay cell on 571 of the tile's 645 data inputs, is in the view.
+     - ``make view-check`` at both ends of the range and at two points between the tables' own. Release 1.1's
+       views were up to 79.5 ps optimistic at the slow end on the operation pins; in cluster-route-9 every
+       constraint of both levels is pessimistic alone (at most -1.4 ps).
+

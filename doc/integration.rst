@@ -87,8 +87,8 @@ clock          period                    at the pin
 ============== ========================= ===========================================================================
 
 The constraints drive every input, the clocks included, from a ``BUFx4_ASAP7_75t_L`` and limit every transition
-to 200 ps. The timing views are written with the clock ports driven ideally, because the timing model counts a
-driving cell into every arc. ``scan_en`` and ``test_mode`` change only while all three clocks are parked low.
+to 200 ps. The timing views cover a range of clock edges at each clock pin (see Timing views). ``scan_en`` and
+``test_mode`` change only while all three clocks are parked low.
 
 Port budgets count from the mean clock arrival at the registers of the port, as every partition of the chip is
 clocked from the same spine with the same insertion. A neighbour whose registers are clocked earlier or later than
@@ -150,6 +150,73 @@ tile n2 (``u_spine.rst_tile_n[2]``), which stands with column 2's tiles. In rele
 the top, and column 2's inputs missed hold in shift by up to 267.4 ps at SS, counted from the clock's source. The
 operation inputs' worst hold at FF is +9.0 to +9.3 ps by column in func, and the flat timing meets hold in every
 phase of shift (+7.0 ps at FF).
+
+Timing views
+------------
+
+The chip times each cluster by the cluster's Liberty views (``xec_cluster_SS.lib``, ``_TT``, ``_FF``), and the
+cluster times its tiles by the tile's. Every setup and hold constraint of a view is a table of the data pin's edge
+and the clock pin's edge, and every clock-to-output arc, with its output transition, a table of the clock pin's
+edge and the load. ``scripts/view_tables.py`` measures them on the extracted layout, the cluster flat with every
+tile by its own netlist and SPEF. Over the ranges below, no constraint or arc of either level's views is more than
+5 ps optimistic against that layout, in any mode that the view serves, at SS, TT and FF (``make view-check``).
+
+=========== ====================================================== ============ ============ ==============
+level       pins                                                   input edge   clock edge   output load
+=========== ====================================================== ============ ============ ==============
+cluster     ``op_t{T}_*``, ``mem_*``, ``ring_in``, ``ring_shift``, 5 to 200 ps  10 to 50 ps  1 to 25 fF
+            ``ring_update``, ``scan_in``, ``scan_en``,
+            ``test_mode``, ``rst_core_n``, ``rst_ring_n``; clocks
+            ``clk_core``, ``clk_ring``, ``clk_scan``; outputs
+            ``res_out``, ``ring_out``, ``scan_out``
+tile        ``op_valid``, ``op_word``, ``bus_in``, ``ld_*``,       5 to 200 ps  5 to 40 ps   0.5 to 25 fF
+            ``ring_in``, ``ring_shift``, ``ring_copy``,
+            ``scan_in``, ``scan_en``, ``rst_core_n``,
+            ``tile_id``; clocks ``clk_core``, ``clk_ring``;
+            outputs ``bus_out``, ``ring_out``, ``scan_out``
+=========== ====================================================== ============ ============ ==============
+
+Each input's ``max_transition`` and each output's ``max_capacitance`` in the views is the upper end of its range,
+and the clock pins carry their own ``max_transition``, so a slew or capacitance check at the next level keeps every
+pin inside it. In the cluster of cluster-route-9 the tile pins see 5.3 to 173.7 ps on their inputs, 7.5 to
+28.0 ps on their clock pins and 0.8 to 21.5 fF on their outputs.
+
+On the layouts of cluster-route-9 the views are at most this far optimistic (a negative figure is pessimistic):
+
+================== ================== ================== ==================
+pin class          tile alone         tile in place      cluster alone
+================== ================== ================== ==================
+operations         -1.8 ps            2.8 ps             -1.6 ps
+exchange and load  -1.8 ps            3.5 ps             n/a
+memory             n/a                n/a                -1.6 ps
+ring               -1.7 ps            0.7 ps             -1.6 ps
+scan               -1.3 ps            1.7 ps             -1.4 ps
+reset and test     -1.8 ps            1.5 ps             -1.8 ps
+results            n/a                n/a                4.7 ps
+================== ================== ================== ==================
+
+The cluster's ``res_out`` min arcs are the closest, 4.7 ps at SS with the 0.90 early derate, whose min paths are
+0.895 of their max divided by 1.05. Release 1.1's views were up to 85 ps optimistic at the tile and 133 ps at the
+cluster over the same ranges (views-1).
+
+On-chip variation is applied in two places. The constraints include the sign-off's derates, 5% each way on cells
+and nets and 10% on the SRAM's view, and 2 ps of guard for the difference between a pin's lumped capacitance in
+the view and its extracted network in place. The next level must not derate them, which ``set_timing_derate``
+without ``-cell_check`` does not. The arcs carry no derate. The next level gives each instance 1.05 late and 0.90
+early on its cell delays, as the cluster's SDC does for its tiles::
+
+  set_timing_derate -late -cell_delay 1.05 [get_cells CLUSTER_INSTANCES]
+  set_timing_derate -early -cell_delay 0.90 [get_cells CLUSTER_INSTANCES]
+
+The early derate is 0.90 and not 0.95, because one table serves both path delays and a min path through the kit's
+cells takes their minimum pin capacitance: at SS the tile's min clock-to-output paths are down to 0.914 of the
+max divided by 1.05.
+
+The tile's view serves func, shift and capture. In shift both clock pins of a tile carry its column's phase, and
+each arc names the pin it is timed from. The cluster's view serves func and capture, with the scan ports timed
+on ``clk_core`` as in func. The cluster makes its four shift phases inside, from ``clk_scan``, so shift is timed
+at the chip from the cluster's final netlist and SPEF, the tile's views and ``constraints/xec_cluster/shift.sdc``,
+all of which the hand-off holds.
 
 Neighbours
 ----------
@@ -291,16 +358,17 @@ Hand-off
 --------
 
 ``make handoff`` builds both levels and then collects the hand-off in ``build/handoff``. Its steps
-(``handoff-views``, ``handoff-scan``, ``handoff-ir``, ``handoff-check``, ``handoff-readme``) read the final
-databases, views and sign-off results as they stand, and a missing input fails its step. The folder holds a
-README written by ``scripts/handoff_readme.py`` and a MANIFEST with the sha256 of every file.
+(``handoff-views``, ``handoff-scan``, ``handoff-ir``, ``handoff-check``, ``handoff-view-check``,
+``handoff-readme``) read the final databases, views and sign-off results as they stand, and a missing input fails
+its step. ``handoff-view-check`` runs ``make view-check`` unless it has passed on the same views and layouts. The
+folder holds a README written by ``scripts/handoff_readme.py`` and a MANIFEST with the sha256 of every file.
 
 =================================== ===================================================================================
 path                                content
 =================================== ===================================================================================
 ``LEVEL/final.gds``                 layout, the tile's GDS in each of the cluster's eight instances
 ``LEVEL/LEVEL.lef``                 abstract with the outline, pins and blocked layers
-``LEVEL/LEVEL_SS.lib``, ``_TT``,    timing views, each written in an OpenROAD session of its own, clocks driven ideally
+``LEVEL/LEVEL_SS.lib``, ``_TT``,    timing views, tables measured on the extracted layout (see Timing views)
 ``_FF``
 ``LEVEL/final.v``                   final netlist with scan chains and clock trees
 ``LEVEL/final.spef``                extracted parasitics, one file for every corner, as the kit has one set of rules
@@ -308,7 +376,8 @@ path                                content
 ``LEVEL/scan/``                     chain table, ScanDEF and chain definition (see Scan)
 ``LEVEL/ir/``                       worst drop of each rail in func at 1.0 and 1.25 times the workload and in shift,
                                     maps of each, and at the cluster each tile's sum against 3%
-``check/``                          the read-back of every view and the runs on bad inputs that it must fail
+``check/``                          the read-back of every view, the views against the extracted layouts
+                                    (``view_check_*.txt``), and the runs on bad inputs that the checks must fail
 =================================== ===================================================================================
 
 LEVEL is ``xec_tile`` or ``xec_cluster``. The constraints are read with ``build/handoff`` as the working folder.
@@ -321,12 +390,10 @@ passed (release-1.0). Their slack equals sign-off's where the two were compared 
 FF, the cluster's at SS). The SPEF leaves the outputs of the cluster's 36 clock tree
 dummy loads without parasitics, since those outputs have no net. The modes were read at SS and FF by ``make
 handoff`` and at TT by hand, where they pass as well; ``make handoff`` now reads all three corners (30 sessions).
-The Liberty views give VDD and VSS as plain input pins. Their setup and hold constraints are scalars, taken
-with a BUFx4 driving each input, so a pin driven with a slower edge takes longer to its first cell than the view
-says. On a scan input of tile n3, whose first cell is a delay cell, the top's 72 ps edge made that cell 61.7 ps
-slower than the view's 13 ps edge (flat-timing-2). Pins of either level driven with edges much slower than a
-BUFx4's are to be timed flat. handoff-1 to handoff-3 collected earlier builds by the
-same steps.
+The Liberty views give VDD and VSS as plain input pins. The views of release 1.1 and earlier held scalar
+constraints taken at a 13 ps input edge and an ideal clock edge, without derate, and clock-to-output arcs that
+counted the 10 fF load twice; against their layouts they were up to 85 ps optimistic at the tile and 133 ps at the
+cluster over the ranges above (views-1). handoff-1 to handoff-3 collected earlier builds by the same steps.
 
 Open items
 ----------

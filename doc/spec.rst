@@ -484,7 +484,8 @@ cluster     5 to 200 ps           10 to 50 ps      1 to 25 fF
 =========== ===================== ================ ==================
 
 The ranges hold at every corner and for every pin class. 200 ps is the transition limit of both levels, the tile's
-clock pins see 14 to 30 ps in the cluster, and the cluster's clocks are driven by the chip's spine. The views carry
+clock pins see 7.5 to 28.0 ps in the cluster and its outputs 0.8 to 21.5 fF (cluster-route-9), and the cluster's
+clocks are driven by the chip's spine. The views carry
 the upper ends as each input's ``max_transition`` and each output's ``max_capacitance``, so that the next level's
 slew and capacitance checks keep every pin inside its range.
 
@@ -496,7 +497,9 @@ cluster flat with each tile by its own netlist and parasitics, at seven data edg
 (five and three at the cluster), between the ends of each range in equal ratios.
 
 The next level derates a view's delay arcs as its own cells but no check, so on-chip variation is applied in two
-places. The constraints are measured with the sign-off derates (5% each way on cells and nets, 10% on the SRAM).
+places. The constraints are measured with the sign-off derates (5% each way on cells and nets, 10% on the SRAM),
+and every constraint and arc carries 2 ps of guard for the difference between a pin's lumped capacitance in the
+view and its extracted network in place.
 The arcs are written at the max path divided by 1.05, and the next level gives them 1.05 late and 0.90 early. One
 table serves both path delays, and a min path through the kit's cells, which take their minimum pin capacitance
 there, comes out up to 3.6% shorter than 0.95 of the max at SS, so 0.95 early would leave an arc about 10 ps

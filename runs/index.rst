@@ -35,6 +35,8 @@ release-1.0        both         sign-off     +48.6     0         +6.1 (-267)  0 
 tile-route-4       xec_tile     sign-off     +152.8    0         +1.3 (+1.3)  0         0 (10th)     7,092
 cluster-route-8    xec_cluster  sign-off     +29.7     0         +8.5 (+6.7)  0         0 (5th)      73,865
 release-1.1        both         sign-off     +31.1     0         +7.4 (+7.0)  0         0 (8th)      73,865
+views-1            both         view check   n/a       n/a       n/a          n/a       n/a          n/a
+cluster-route-9    xec_cluster  sign-off     +21.3     0         +6.8 (+6.6)  0         0 (7th)      73,865
 ================== ============ ============ ========= ========= ============ ========= ============ ==============
 
 Records: ``lanes.rst`` (the lane count), ``tile-place-1.rst``, ``cluster-place-1.rst``, ``tile-grt-1.rst``,
@@ -73,3 +75,6 @@ slack is sign-off's, its hold the flat timing's at FF, and in brackets sign-off'
 ``release-1.1.rst`` records release 1.1, built in one clean folder and signed off by ``make signoff`` at
 ``74b3495``, with its hand-off and release runs; its row gives the cluster's figures, with sign-off's hold in
 shift at FF in brackets.
+``views-1.rst`` measures the views of release 1.1 against its layouts; it builds nothing. ``cluster-route-9.rst``
+records the cluster built on the tile's measured views, the first build of the inputs of release 1.2; its slack is
+sign-off's, its hold the flat timing's at FF, and in brackets sign-off's in shift at FF.

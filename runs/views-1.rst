@@ -43,8 +43,27 @@ results            max    n/a                  n/a                  9.5 (172/3,8
 results            min    n/a                  n/a                  26.0 (3,836/3,840)
 ================== ====== ==================== ==================== ====================
 
+By mode, the worst optimism of every check of a class, ps:
+
+================== ====== ====== ======= ====== ====== ======= ======= =======
+pin class          tile alone            tile in place         cluster alone
+------------------ --------------------- --------------------- ---------------
+mode               func   shift  capture func   shift  capture func    capture
+================== ====== ====== ======= ====== ====== ======= ======= =======
+operations         79.5   78.9   79.5    26.6   26.6   26.6    78.6    78.6
+exchange and load  79.3   53.1   79.3    71.9   41.5   71.9    n/a     n/a
+memory             n/a    n/a    n/a     n/a    n/a    n/a     79.4    79.4
+ring               79.1   37.8   79.1    34.4   24.2   34.4    75.9    75.9
+scan               84.7   79.4   84.7    72.4   65.7   72.4    132.8   132.8
+reset and test     79.0   79.0   79.0    24.5   24.6   24.5    n/a     73.3
+results            n/a    n/a    n/a     n/a    n/a    n/a     26.0    26.0
+================== ====== ====== ======= ====== ====== ======= ======= =======
+
+In func the cluster's reset and test pins fail only on the missing hold arc of ``rst_core_n``; their setup is
+80.3 ps pessimistic there.
+
 Clock-to-output maxima were within 5 ps at the tile alone (at most -3.9 ps). The cluster's view has no hold arc on
-``rst_core_n``, whose synchronizer's removal check the layout times (529.3 ps at SS). Every class of both levels
+``rst_core_n``, whose synchronizer's removal check the layout times (529.3 ps at SS), in either mode. Every class of both levels
 fails, in every mode.
 
 The first cell of 571 of the tile's 645 data inputs is an ``HB4xp67`` delay cell (527 of the 528 operation pins,
@@ -104,10 +123,14 @@ The views now hold tables measured on the extracted layout (``scripts/view_table
 edge and the clock pin's edge, with the sign-off derates, and clock-to-output arcs and transitions by the clock
 pin's edge and the load, at the max path divided by 1.05, which the next level derates 1.05 late and 0.90 early.
 Every load change is followed by reading the parasitics again. The tile's view sessions and the cluster's read the
-SDC and then the SPEF for the model, which now gives only the pin list, pin capacitance and clock pins. On the
-tile of release 1.1 the new views meet the bar at every pin of the tile alone, in every mode at every corner, with
-at most 0.3 ps of optimism at the points between the tables' own. The results on a full build are in the record of
-that build.
+SDC and then the SPEF for the model, which now gives only the pin list, pin capacitance and clock pins.
+
+On the tile of release 1.1, tables without guard were within 0.3 ps of the layout at every pin of the tile alone,
+in every mode at every corner, at the points between the tables' own. On release 1.1's cluster with the new SDC
+they were 5.3 ps optimistic in place on ``ld_nets[4]`` of tile n0 (hold at SS, 185 ps edges after a long wire),
+and 6.1 ps on the scan join from ``scan_out[3]`` of tile n1 to ``scan_in[3]`` of tile s1, where two views meet.
+The tile alone shows neither, so both are put down to the view's lumped pin capacitance against the extracted
+network in place, which was not isolated further. Every constraint and arc now carries 2 ps of guard. The results on a full build are in ``cluster-route-9.rst``.
 
 Not checked
 -----------

@@ -23,6 +23,15 @@ for every phase in shift, where release 1.0 had left column 2's inputs open on h
 top's clock aims at the mean register arrival of its column's tiles, and the core trunk is SLVT. Release 1.0
 (`34494e4`, `runs/release-1.0.rst`) had SIGNOFF PASS at the tile and SIGNOFF OPEN at the cluster.
 
+After release 1.1 the Liberty views of both levels became tables of edge and load measured on the extracted
+layouts, held within 5 ps of them at every pin by `make view-check` (`runs/views-1.rst`). The cluster built on the
+tile's new views, cluster-route-9 at commit `49959ed`, gives SIGNOFF PASS with 30 checks passed, and the
+project's checks of the layouts pass on it: flat timing, scan flush, shift-mode IR, targets, shift-mode exception
+proofs, reset registers and the view check (`runs/cluster-route-9.rst`). The tile's layout and sign-off are release
+1.1's. The cluster's figures are setup +21.3 ps at SS, hold +6.6 ps at FF in every mode, 9,587 hold cells in the
+top, flat skew 85.7 ps and mean insertion 517.5 ps at SS, and IR drop 1.70% (VDD) at 94.0 mW. Release 1.2, one
+clean `make signoff` of these inputs, has not been run yet, so the table below still gives release 1.1.
+
 ## Targets
 
 Figures come from release 1.1. "flat timing" is `make flat-timing` on the final netlists and parasitics of both
@@ -99,7 +108,9 @@ The test command is `make ci` (about 15 minutes). It runs:
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (several hours) and runs the sign-off command and the
 project's checks: the reset-register check on the final cluster, `make scan-flush`, `make flat-timing`,
-`make ir-shift` and `make targets`. Only SIGNOFF PASS
+`make ir-shift`, `make targets` and `make view-check`, which holds every pin of both levels' Liberty views within
+5 ps of the extracted layout over the edge and load ranges of `scripts/view_ranges.toml`, each level alone and the
+tiles in place (`scripts/view_check.py`). Only SIGNOFF PASS
 from the command is signed off; where the command cannot judge an item (a `tool:` row in `signoff/pending`), the
 project's smallest own check that covers it is named in the row. `make handoff` builds the hand-off views of both
 levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, scan chain tables and
@@ -111,13 +122,16 @@ Nothing stands in `signoff/pending`. What remains open or unchecked:
 
 - The flat timing cuts the SI checks of every scan flop whose SE the mode holds at 0 (func and capture), because
   such a flop takes D alone and OpenSTA times the kit's unconditioned SI check regardless
-  (`runs/flat-timing-2.rst`). The tile's views hold scalar constraints taken at a sharp input edge, so they can
-  read an input whose first cell is a delay cell up to about 60 ps fast against the top's slower edge.
+  (`runs/flat-timing-2.rst`).
 - The routed core trunk of cluster-route-8 reached the tile clock pins 35 to 65 ps later than that of
   cluster-route-7 with the same buffers; the cause was not traced, and the trunk's buffers were made SLVT instead
   (`runs/cluster-route-8.rst`). The clock estimate at global route is still not calibrated against extraction.
-- The tile's views from before tile-route-4 carried clock-to-output arcs about 25 ps short at SS, because their
-  sessions read the SDC before the SPEF (`runs/tile-route-4.rst`); why the order changes the model was not traced.
+- The views of release 1.1 were up to 85 ps optimistic at the tile and 133 ps at the cluster against their
+  layouts, and tile-route-4's arcs counted the 10 fF output load twice, because OpenSTA keeps the output load of
+  the first delay calculation until the parasitics are read again (`runs/views-1.rst`). The views are now tables
+  measured on the layouts; release 1.2, the first release built with them, has not been run. The closest pins are
+  the cluster's `res_out` min arcs, 4.7 ps optimistic at SS with the 0.90 early derate that the integration notes
+  ask for (`runs/cluster-route-9.rst`).
 - The ECO stage (`flow/NAME/eco.tcl`) steps the detailed router through an interface that OpenROAD does not
   document (`detailed_route -single_step_dr`, `drt::step_dr`).
 - Mutants: the two survivors in control logic are clock-gate enables stuck on, whose registers are read only
