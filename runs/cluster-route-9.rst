@@ -94,6 +94,11 @@ The check takes about 35 minutes on 12 threads: the tile alone 18 sessions, the 
 load the cluster flat, and the tiles in place 18, of which nine do. The view-check-bad case, a tile view with the
 arcs of ``op_valid[3]`` removed, fails as it must.
 
+``make handoff`` on this build passes every step: the 26 read-backs (each layout, each Liberty view at three
+corners, and each mode at three corners), the scan flush on the hand-off netlists and the view check, whose
+reports it copies into ``check/``. The worst tile-plus-top drop is 1.319% at 1.25 times the workload (tile n1,
+VSS) against 3%.
+
 Not checked
 -----------
 
