@@ -289,7 +289,8 @@ ci: ci-function fourstate scan-clocks ci-flow ci-early
 
 # every level to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
-# Each step runs even when one before it fails, and make signoff fails if any of them did.
+# Each step runs even when one before it fails, and make signoff fails if any of them did. The project's
+# checks run four at a time.
 SIGNOFF_STEPS := fourstate scan-clocks scan-flush flat-timing ir-shift targets view-check
 signoff: tile-all cluster-all
 	status=0; \
@@ -297,5 +298,5 @@ signoff: tile-all cluster-all
 	signoff run signoff/xec_cluster.toml || status=1; \
 	$(MAKE) shift-exception SHIFT_PROOF_ODB=$(TILE)/final.odb SHIFT_PROOF_CLUSTER_ODB=$(CLUSTER)/final.odb || status=1; \
 	$(MAKE) cluster-reset-check RESET_CHECK_ODB=$(CLUSTER)/final.odb || status=1; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || status=1; done; \
+	$(MAKE) -k -j 4 $(SIGNOFF_STEPS) || status=1; \
 	exit $$status
