@@ -231,9 +231,11 @@ memory partition (west)          return the value plane of a read on ``mem_rd_va
                                  request is ignored), and send no request before edge 261 after ``rst_core_n``
                                  rises, while the X plane is filled
 next cluster (east)              capture ``res_out`` within the 590 ps that the cluster leaves it
-ring controller                  load 1696 bits, then raise ``ring_update``, keep ``ring_shift`` low at the ring edge
-                                 that samples ``ring_update`` high and at the next one, and keep ``ring_update`` low
-                                 while ``rst_ring_n`` is low
+ring controller                  load 1696 bits, then raise ``ring_update``, keep ``ring_shift`` low at the first ring
+                                 edge that samples ``ring_update`` high and at the next one, and keep ``ring_update``
+                                 low while ``rst_ring_n`` is low. After every core reset, raise ``ring_update`` again,
+                                 registered by a ``clk_ring`` edge after core edge 5 (the second ``clk_ring`` edge
+                                 after ``rst_core_n`` rises or later), to copy the image into the configuration
 reset controller                 as given under Resets
 tester                           as given under Scan
 ================================ ===================================================================================
@@ -250,10 +252,13 @@ Resets section gives what each reset clears.
 reset            minimum low          release                           first edge at which the port is taken
 ================ ==================== ================================= =========================================
 ``rst_core_n``   8 ``clk_core``       at least 100 ps away from an edge operations at edge 5, memory requests at
-                 cycles               of ``clk_core``                   edge 261
+                 cycles               of ``clk_core``                   edge 261, ``ring_update`` at edge 5
 ``rst_ring_n``   4 ``clk_ring``       at least 100 ps away from an edge ``ring_in``, ``ring_shift`` and
                  cycles               of ``clk_ring``                   ``ring_update`` at edge 3
 ================ ==================== ================================= =========================================
+
+In test mode each first edge comes two edges earlier (operations at edge 3, memory requests at edge 259, ring
+ports at ``clk_ring`` edge 1).
 
 ``res_out`` shows X on all 32 nets from the third edge after ``rst_core_n`` falls until the first results arrive.
 

@@ -116,12 +116,16 @@ two loads to one lane at one edge                 impossible: one request per ed
 a load to a lane of ``LANES`` or more             dropped
 configuration update during traffic               every tile changes on one edge; the operation at the copy edge is
                                                   the first to use the new configuration
-ring shift during an update                       not allowed: ``ring_shift`` must be low at the edge that samples
-                                                  ``ring_update`` high and the next; the testbench asserts it
+ring shift during an update                       not allowed: ``ring_shift`` must be low at the first edge that
+                                                  samples ``ring_update`` high and the next; the testbench asserts it
 an operation or request while the core is in      ignored, up to the first edge that the specification gives
 reset
-a ring transfer while the ring is in reset        ignored, up to the third ``clk_ring`` edge after release
+a ring transfer while the ring is in reset        ignored, up to the third ``clk_ring`` edge after release (the first
+                                                  in test mode)
 a request in the first cycle after the fill       taken (edge 261)
-core reset during an update                       the configuration is 0 after the reset, whatever the update's phase
+core reset during an update                       the configuration is 0 after the reset, whatever the update's phase.
+                                                  An update registered before core edge 5, or a level held high
+                                                  through the reset, makes no copy, so the master raises
+                                                  ``ring_update`` again after core edge 5
 ring reset during an update                       the configuration is the old image or the new one, never a mix
 ================================================= ==================================================================

@@ -234,10 +234,12 @@ segment on the same ``clk_core`` edge, the edge that samples its ``ring_copy`` i
 that registers ``ring_update`` high, or the sixth where that ``clk_ring`` edge falls inside the synchronizer's
 setup window. The first operation to use the new configuration is the one at the copy edge.
 
-The master must keep ``ring_shift`` low at the ``clk_ring`` edge that samples ``ring_update`` high and at the
-next edge, which covers the copy at any phase (at most 7 core cycles, 8.2 ns, against 20 ns). ``ring_update`` is
-then lowered, and must be low at one ``clk_ring`` edge at least before the next update. The configuration
-registers form a held-data crossing: their data are stable whenever the strobe arrives.
+The master must keep ``ring_shift`` low at the first ``clk_ring`` edge that samples ``ring_update`` high and at
+the next edge, which covers the copy at any phase (at most 7 core cycles, 8.2 ns, against 30 ns before a shift
+can move the segments). ``clk_core`` must run from the ``clk_ring`` edge that registers ``ring_update`` high
+until the copy edge. ``ring_update`` is then lowered, and must be low at one ``clk_ring`` edge at least before
+the next update. The configuration registers form a held-data crossing: their data are stable whenever the
+strobe arrives.
 
 Top
 ---
@@ -327,8 +329,9 @@ capture  0            1             ``clk_core`` and ``clk_ring`` at their perio
 
 ``scan_en`` changes only while ``clk_core``, ``clk_ring`` and ``clk_scan`` are parked low, so the clock
 multiplexers never make an edge. In test mode both reset synchronizers are bypassed, so the reset pins act
-directly. The clock gates of the design take ``scan_en`` alone as their test enable, so capture tests their
-enables. The SRAMs are not scanned; their clocks are stopped and their enables low in shift.
+directly and the first edges after a release come earlier (Resets). The clock gates of the design take
+``scan_en`` alone as their test enable, so capture tests their enables. The SRAMs are not scanned; their clocks
+are stopped and their enables low in shift.
 
 Scan chains
 ~~~~~~~~~~~
@@ -357,7 +360,8 @@ reset            effect
 ``rst_core_n``   lane pipelines empty; result, export, spine, remote-in and ``res_out`` registers and every state
                  entry X; configuration registers 0; any copy strobe that has not reached the tiles is dropped;
                  the memory unit's requests are dropped and the X-plane fill restarts. The ring segments keep
-                 their content, and the ring port keeps working.
+                 their content, and the ring port keeps shifting. ``ring_update`` is not taken until core
+                 edge 5: an update registered earlier, or a level held high through the reset, makes no copy.
 ``rst_ring_n``   the ring's input and output registers clear, so ``ring_out`` is 0 and no shift happens. The ring
                  segments keep their content, unless the reset begins while the ring is shifting. A copy that is
                  under way completes with the held data, or does not start, so the configuration is always either
@@ -370,11 +374,14 @@ no transfer.
 ================ ============ ==========================================================================
 reset            minimum low  first edge after release at which the port is taken
 ================ ============ ==========================================================================
-``rst_core_n``   8 core       operations at edge 5; memory requests at edge 261, after the 256-word fill
-                 cycles
+``rst_core_n``   8 core       operations at edge 5; memory requests at edge 261, after the 256-word fill;
+                 cycles       ``ring_update`` at edge 5 (a rise registered by a ``clk_ring`` edge after it)
 ``rst_ring_n``   4 ring       ``ring_in``, ``ring_shift`` and ``ring_update`` at edge 3 of ``clk_ring``
                  cycles
 ================ ============ ==========================================================================
+
+In test mode each first edge comes two edges earlier (operations at edge 3, memory requests at edge 259,
+ring ports at ``clk_ring`` edge 1).
 
 An operation at edge 5 reads the reset state: every state entry and every result register is X. ``res_out``
 shows X on all 32 nets from the third edge after ``rst_core_n`` falls until the first results arrive. The minimum
@@ -479,7 +486,7 @@ driven at the edge of the range, so that no port budget's reference enters the c
 =========== ===================== ================ ==================
 level       input edge            clock pin edge   output load
 =========== ===================== ================ ==================
-tile        5 to 200 ps           10 to 40 ps      1 to 25 fF
+tile        5 to 200 ps           5 to 40 ps       0.5 to 25 fF
 cluster     5 to 200 ps           10 to 50 ps      1 to 25 fF
 =========== ===================== ================ ==================
 
@@ -493,7 +500,7 @@ A scalar constraint is true only near the edge that it was taken at, and the fir
 delay cell, whose delay moves steeply with its input edge. The views therefore hold tables. Every setup and hold
 constraint is a table of the data edge and the clock pin's edge, and every clock-to-output arc and its transition a
 table of the clock pin's edge and the load. ``scripts/view_tables.py`` measures them on the extracted netlist, the
-cluster flat with each tile by its own netlist and parasitics, at seven data edges and loads and three clock edges
+cluster flat with each tile by its own netlist and parasitics, at seven data edges and loads and four clock edges
 (five and three at the cluster), between the ends of each range in equal ratios.
 
 The next level derates a view's delay arcs as its own cells but no check, so on-chip variation is applied in two
